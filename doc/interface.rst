@@ -28,7 +28,7 @@ Top-level ports
      - 1
      - ``clk``
      - north
-     - high in the cycle before each rising edge of the chip's AXI clock
+     - sampled high at the ``clk`` edge before each rising edge of the chip's AXI clock
    * - ``rst_n``
      - in
      - 1
@@ -222,7 +222,8 @@ Band partition ports
      - scan chains
 
 ``tone_re``, ``tone_im``, ``tone_count`` and ``tone_upper`` hold their values between
-transfers. The ``cfg_*`` inputs change only in block cycle 0.
+transfers. The ``cfg_*`` inputs change only in block cycle 0, except while the AXI reset loads
+the defaults.
 
 AXI4-Lite slave
 ---------------
@@ -237,8 +238,8 @@ The slave serves one write and one read at a time, and the two channels are inde
 * Read. When ``s_axi_arvalid`` is high, the slave raises ``s_axi_arready`` for one cycle and
   samples the register at that edge. ``s_axi_rvalid`` rises in the next cycle with the data and
   stays high until ``s_axi_rready``. No new read is accepted while ``s_axi_rvalid`` is high.
-* The ready outputs are registered, so a handshake completes at the earliest one cycle after
-  the valid rises.
+* The ready outputs are registered. With the slave idle, a handshake completes at the second
+  ``axi_clk`` edge after the valid rises.
 * Byte lanes whose ``s_axi_wstrb`` bit is low keep their value.
 * An address outside the map gets ``SLVERR`` for reads and writes. A read returns zero and a
   write changes nothing. A write to a read-only register gets ``OKAY`` and changes nothing.
