@@ -1,0 +1,78 @@
+// AXI4-Lite slave with one write and one read in flight and registered ready outputs.
+module brc_axi_slave (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        s_axi_awvalid,
+    output logic        s_axi_awready,
+    input  logic        s_axi_wvalid,
+    output logic        s_axi_wready,
+    output logic [1:0]  s_axi_bresp,
+    output logic        s_axi_bvalid,
+    input  logic        s_axi_bready,
+    input  logic        s_axi_arvalid,
+    output logic        s_axi_arready,
+    output logic [31:0] s_axi_rdata,
+    output logic [1:0]  s_axi_rresp,
+    output logic        s_axi_rvalid,
+    input  logic        s_axi_rready,
+    output logic        write_enable,
+    input  logic        write_error,
+    input  logic [31:0] read_data,
+    input  logic        read_error
+);
+
+    localparam logic [1:0] RESP_OKAY = 2'b00;
+    localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+    // This reset is the synchronizer's output itself, one edge ahead of the register file's, so
+    // that no handshake completes at an edge where the registers behind it are in reset.
+
+    // WRITE CHANNEL
+    // Address and data are taken together, through one ready register for both channels.
+    logic write_ready;
+
+    assign s_axi_awready = write_ready;
+    assign s_axi_wready = write_ready;
+    assign write_enable = write_ready && s_axi_awvalid && s_axi_wvalid;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_ready <= 1'b0;
+            s_axi_bvalid <= 1'b0;
+            s_axi_bresp <= RESP_OKAY;
+        end else begin
+            write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && (!s_axi_bvalid || s_axi_bready);
+            if (write_enable) begin
+                s_axi_bvalid <= 1'b1;
+                s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+            end else if (s_axi_bready) begin
+                s_axi_bvalid <= 1'b0;
+            end
+        end
+    end
+
+    // READ CHANNEL
+    logic read_enable;
+
+    assign read_enable = s_axi_arready && s_axi_arvalid;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            s_axi_arready <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+            s_axi_rdata <= '0;
+            s_axi_rresp <= RESP_OKAY;
+        end else begin
+            s_axi_arready <= !s_axi_arready && s_axi_arvalid && (!s_axi_rvalid || s_axi_rready);
+            if (read_enable) begin
+                s_axi_rvalid <= 1'b1;
+                s_axi_rdata <= read_data;
+                s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+            end else if (s_axi_rready) begin
+                s_axi_rvalid <= 1'b0;
+                s_axi_rdata <= '0;
+            end
+        end
+    end
+
+endmodule

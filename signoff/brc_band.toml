@@ -1,0 +1,58 @@
+include = "signoff/brc_band.limits.toml"
+design = "designs/brc_band.json"
+
+[files]
+synth = "build/brc_band/synth.v"
+odb = "build/brc_band/final.odb"
+gds = "build/brc_band/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/brc_band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brc_band_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# PORT BUDGETS, FUNCTIONAL MODE
+# The partition's budgets, from the port budget document; every port counts from the partition's own
+# mean register clock arrival.
+[[timing.port]]
+name = ["in_i*", "in_q*", "in_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.550]            # 400 ps outside the block and 150 ps across the north row
+
+[[timing.port]]
+name = ["rst_n", "band_id*", "blk_sync", "cfg_*", "phase_corr*", "phase_load", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6399]           # the top's share of a spine crossing
+
+[[timing.port]]
+name = ["out_data*", "out_valid", "tone_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6399]          # the top's share of a spine crossing
+
+# PORT BUDGETS, SCAN SHIFT
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# PORT ELECTRICALS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -1,0 +1,33 @@
+include = "signoff/brc_top.limits.toml"
+design = "designs/brc_top.json"
+
+[files]
+synth = "build/brc_top/synth.v"
+odb = "build/brc_top/final.odb"
+gds = "build/brc_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/brc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brc_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "brc_band"
+lef = "build/brc_band/brc_band.lef"
+gds = "build/brc_band/final.gds"
+lib = { slow = "build/brc_band/brc_band_slow.lib", typical = "build/brc_band/brc_band_typical.lib", fast = "build/brc_band/brc_band_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
