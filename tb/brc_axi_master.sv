@@ -1,4 +1,3 @@
-// AXI4-Lite master on its own divided clock, with one write and one read in flight.
 module brc_axi_master
     import brc_tb_pkg::*;
 (

@@ -1,4 +1,3 @@
-// AXI4-Lite protocol checker and register scoreboard for the slave of brc_top.
 module brc_axi_monitor
     import brc_tb_pkg::*;
 (

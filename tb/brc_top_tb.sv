@@ -1,4 +1,3 @@
-// Self-checking testbench of brc_top, driven by the model's cases or by its own AXI tests.
 module brc_top_tb;
     import brc_tb_pkg::*;
 
@@ -20,7 +19,7 @@ module brc_top_tb;
     real   period_ns = 0.8889;
     int    errors = 0;
     int    watchdog_cycles = 2000;
-
+    logic  timed_out = 1'b0;
     int    messages = 0;
 
     task automatic fail(input string message);
@@ -207,7 +206,7 @@ module brc_top_tb;
         return 1'b1;
     endfunction
 
-    task automatic load_case();
+    task automatic load_case(output bit loaded);
         int epoch;
         string path;
         case_path = {"tests/cases/", case_name, "/"};
@@ -220,9 +219,9 @@ module brc_top_tb;
         foreach (path_list[i]) begin
             path = {case_path, path_list[i]};
             if (!file_exists(path)) begin
-                $display("ERROR: case file %s not found", path);
-                $display("BENCH FAIL");
-                $finish;
+                fail($sformatf("case file %s not found", path));
+                loaded = 1'b0;
+                return;
             end
         end
         $readmemh({case_path, "info.hex"}, info);
@@ -232,10 +231,10 @@ module brc_top_tb;
         case_cycles = int'(info[0]);
         expect_lines = int'(info[1]);
         if (info[0] == '1 || info[1] == '1 || case_cycles <= 0 || case_cycles > MAX_CYCLES || expect_lines > MAX_CYCLES) begin
-            $display("ERROR: %sinfo.hex gives %0d cycles and %0d expect lines, at most %0d each", case_path,
-                     case_cycles, expect_lines, MAX_CYCLES);
-            $display("BENCH FAIL");
-            $finish;
+            fail($sformatf("%sinfo.hex gives %0d cycles and %0d expect lines, at most %0d each", case_path,
+                           case_cycles, expect_lines, MAX_CYCLES));
+            loaded = 1'b0;
+            return;
         end
         stim_lines = case_cycles;
         if (stim[case_cycles - 1] == '1 && stim[case_cycles - 2] == '1)
@@ -263,6 +262,7 @@ module brc_top_tb;
         end
         $display("case %s: %0d cycles, %0d stimulus lines, %0d actions, %0d expect lines", case_name, case_cycles,
                  stim_lines, action_count, expect_lines);
+        loaded = 1'b1;
     endtask
 
     // RESETS
@@ -464,8 +464,6 @@ module brc_top_tb;
                     fail($sformatf("read of 0x%02h started in cycle %0d (action %0d) returned 0x%08h, expected 0x%08h",
                                    result.addr, result.start_cycle, index, result.data, actions[index][31:0]));
             end
-        end else if (op == 8'h05) begin
-            $display("read of 0x%02h started in cycle %0d returned 0x%08h", result.addr, result.start_cycle, result.data);
         end else if (result.abandoned) begin
             $display("note: %s of 0x%02h (action %0d) dropped by the AXI reset, %0s", result.is_read ? "read" : "write",
                      result.addr, index, result.accepted ? "accepted without response" : "not accepted");
@@ -667,8 +665,10 @@ module brc_top_tb;
     endfunction
 
     task automatic run_case();
+        bit loaded;
         case_mode = 1'b1;
-        load_case();
+        load_case(loaded);
+        if (!loaded) return;
         queue_actions();
         if (case_name == "workload") queue_workload_reads();
         watchdog_cycles = case_cycles + 1000;
@@ -795,8 +795,8 @@ module brc_top_tb;
             start = int'(cycle) + 6;
             schedule_reset(start, next_with_parity(start + MAIN_RESET_CYCLES, offset) - start, 1'b0);
             for (int k = 0; k < 24; k++) begin
-                tag = queue_write(start - 4 + 6 * k, ADDR_BAND0 + 8'(4 * (k % 16)), 32'(k * 32'h0101_0101));
-                tag = queue_read(start - 2 + 6 * k, ADDR_BAND0 + 8'(4 * (k % 16)));
+                void'(queue_write(start - 4 + 6 * k, ADDR_BAND0 + 8'(4 * (k % 16)), 32'(k * 32'h0101_0101)));
+                void'(queue_read(start - 2 + 6 * k, ADDR_BAND0 + 8'(4 * (k % 16))));
             end
             tag = queue_read(next_with_parity(start + MAIN_RESET_CYCLES, offset), ADDR_TARGET2);
             wait_for(tag);
@@ -869,8 +869,8 @@ module brc_top_tb;
         axi_write(ADDR_TARGET1, 32'h0000_4321, 4'hF, -3);
         u_master.response_delay = 3;
         for (int k = 0; k < 8; k++) begin
-            tags[k] = queue_write(int'(cycle), ADDR_BAND0 + 8'(4 * k), 32'h0F0F_0000 + 32'(k));
-            tags[k] = queue_read(int'(cycle), ADDR_BAND0 + 8'(4 * k));
+            void'(queue_write(int'(cycle), ADDR_BAND0 + 8'(4 * k), 32'h0F0F_0000 + 32'(k)));
+            void'(queue_read(int'(cycle), ADDR_BAND0 + 8'(4 * k)));
         end
         wait_idle();
         u_master.response_delay = 0;
@@ -973,6 +973,7 @@ module brc_top_tb;
             $display("ERROR: no sum_valid after the main reset");
         end
         $display("FIGURE cycles %0d", cycle);
+        if (timed_out) return;
         if (total == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", total);
         $finish;
@@ -980,7 +981,8 @@ module brc_top_tb;
 
     // WATCHDOG
     always @(negedge clk) begin
-        if (int'(cycle) > watchdog_cycles) begin
+        if (int'(cycle) > watchdog_cycles && !timed_out) begin
+            timed_out = 1'b1;
             $display("ERROR cycle %0d: watchdog, the run did not end", cycle);
             $display("BENCH FAIL");
             $finish;
