@@ -357,19 +357,99 @@ def case_reset_both(hb1_taps):
     return case
 
 
+# HALFBAND SATURATION
+# Only HB3's 13-bit output can leave its range. At NCO phase 0, lanes 3, 4, 6 and 7 can pass
+# 4095, while lane 1 is the NCO output itself and lanes 0, 2 and 5 stay below 4095.
+SATURATION_LANES = (3, 4, 6, 7)
+SATURATION_SPAN = 32          # steps of one pattern
+SATURATION_GAP = 32           # quiet steps after it, longer than the cascade's response
+
+
+def float_halfband(re, im, outer, sign):
+    outer = np.asarray(outer, float) / 2 ** 15
+    delay = (len(outer) - 2) // 2
+    count = len(re)
+    out_re = np.empty(2 * count)
+    out_im = np.empty(2 * count)
+    out_re[0::2] = np.convolve(re, outer)[:count]
+    out_im[0::2] = np.convolve(im, outer)[:count]
+    out_re[1::2] = np.concatenate([np.zeros(delay), re[:count - delay]])
+    out_im[1::2] = np.concatenate([np.zeros(delay), im[:count - delay]])
+    return model.quarter_shift(out_re, out_im, sign)
+
+
+def lane_response(band, hb1_taps, steps=SATURATION_SPAN):
+    """Response of each HB3 lane in the last step to a unit i or q sample in each step, at NCO phase 0."""
+    stages = model.coefficient_set(hb1_taps).stages
+    sine, cosine = (value / 4096 for value in model.sine_cosine(0))
+    response = np.zeros((8, steps, 2))
+    for t in range(steps):
+        for part in range(2):
+            x = np.zeros((2, steps))
+            x[part, t] = 1
+            re, im = x[0] * cosine - x[1] * sine, x[0] * sine + x[1] * cosine
+            for outer, sign in zip(stages, model.SHIFT_SIGNS[band]):
+                re, im = float_halfband(re, im, outer, sign)
+            response[:, t, part] = re[-8:]
+    return response
+
+
+def hb3_unsaturated(x_i, x_q, band, hb1_taps):
+    stages = model.coefficient_set(hb1_taps).stages
+    hb1, hb2, hb3 = model.SHIFT_SIGNS[band]
+    re, im = model.nco_rotate(x_i, x_q, np.zeros(len(x_i), np.int64))
+    re, im = model.halfband(re, im, stages[0], 14, hb1)
+    re, im = model.halfband(re, im, stages[1], 14, hb2)
+    re, _ = model.halfband(re, im, stages[2], 24, hb3)
+    return re.reshape(-1, 8)
+
+
+def saturation_patterns(stim, first, hb1_taps):
+    """Full-scale patterns that drive each band's HB3 lanes past both limits, one at a time."""
+    events = []
+    start_cycle = first
+    for band in range(4):
+        response = lane_response(band, hb1_taps)
+        for lane in SATURATION_LANES:
+            for sign in (1, -1):
+                window = slice(start_cycle, start_cycle + SATURATION_SPAN)
+                for part in range(2):
+                    stim[window, band, part + 1] = np.where(sign * response[lane, :, part] > 0, 2047, -2048)
+                events.append((band, lane, sign, start_cycle + SATURATION_SPAN - 1))
+                start_cycle += SATURATION_SPAN + SATURATION_GAP
+    return events
+
+
 def case_tones(hb1_taps):
-    case = Case("tones", block_cycle(1, 0) + model.OUTPUT_MARGIN, hb1_taps)
+    saturation = block_cycle(1, 0)
+    events_cycles = 4 * len(SATURATION_LANES) * 2 * (SATURATION_SPAN + SATURATION_GAP)
+    case = Case("tones", saturation + events_cycles + model.OUTPUT_MARGIN, hb1_taps)
     quiet = FrontEnd([], noise=1.0, seed=15)
     stim = quiet.samples(case.cycles)
     half = STEP0 + BLOCK // 2
-    for band, first, last in ((1, 0, half), (3, half, case.cycles)):
+    for band, first, last in ((1, 0, half), (3, half, saturation)):
         n = np.arange(first, last)
         tone = 1500 * np.exp(1j * (2 * np.pi * np.mod(300e6 / SAMPLE_RATE * n, 1.0) + 0.3))
         stim[first:last, band, 1] = np.clip(np.floor(stim[first:last, band, 1] + tone.real + 0.5), -2048, 2047)
         stim[first:last, band, 2] = np.clip(np.floor(stim[first:last, band, 2] + tone.imag + 0.5), -2048, 2047)
+
+    # Quiet bands after the tones, so that the band sum shows each HB3 limit unchanged
+    stim[saturation:, :, 1:] = 0
+    events = saturation_patterns(stim, saturation, hb1_taps)
     case.stim = stim
     start(case)
     case.run()
+
+    for band in range(4):
+        x = stim[STEP0:, band]
+        lanes = hb3_unsaturated(np.where(x[:, 0] == 1, x[:, 1], 0), np.where(x[:, 0] == 1, x[:, 2], 0),
+                                band, hb1_taps)
+        for event_band, lane, sign, cycle in events:
+            if event_band == band:
+                value = lanes[cycle - STEP0, lane]
+                check(sign * value > 4095, f"band {band} HB3 lane {lane} reaches only {value}")
+                check(case.model.epoch_results[0]["sum_data"][cycle - STEP0, lane] == sign * 4095,
+                      f"band {band} HB3 lane {lane} not at its limit in the band sum")
     return case
 
 
@@ -447,20 +527,34 @@ def case_commit(hb1_taps):
 
 
 def case_missing(hb1_taps):
-    case = Case("missing", block_cycle(2, 1100) + model.OUTPUT_MARGIN, hb1_taps)
+    case = Case("missing", block_cycle(4, 1100) + model.OUTPUT_MARGIN, hb1_taps)
     front = FrontEnd(reference_tones() + traffic_tones(), lo_phase_deg=(0, -60, 20, 45), noise=1.5, seed=18)
     case.stim = front.samples(case.cycles)
     window = block_cycle(1, 0)
     case.stim[window:window + 256, 2, 0] = 0
     window = block_cycle(2, 0)
     case.stim[window + 100:window + 164, 1, 0] = 0
+
+    # Tone counts at the count limit and one below it, so one count bit decides the overlap
+    limit = LIMIT_COUNT_TEST
+    boundary = {3: (256, limit - 1, limit, 256), 4: (limit, 256, limit - 1, limit)}
+    for block, counts in boundary.items():
+        window = block_cycle(block, 0)
+        for band, count in enumerate(counts):
+            case.stim[window + 40:window + 40 + 256 - count, band, 0] = 0
+
     start(case)
     case.configure(49, loop_config())
-    case.read_status(block_cycle(1, 900))
-    case.read_status(block_cycle(2, 900))
+    for block in range(1, 5):
+        case.read_status(block_cycle(block, 900))
     case.run()
     check(case.blocks()[1]["skipped"] == [False, True, True], "whole-window gap not skipped")
     check(case.blocks()[2]["skipped"] == [True, True, False], "partial gap not skipped")
+    for block, counts in boundary.items():
+        results = case.blocks()[block]["results"]
+        check([results[band]["lower"][2] for band in range(4)] == list(counts), f"block {block} tone counts")
+    check(case.blocks()[3]["skipped"] == [True, True, False], "count one below the limit not skipped")
+    check(case.blocks()[4]["skipped"] == [False, True, True], "count at the limit skipped")
     return case
 
 

@@ -38,6 +38,12 @@ module brc_axi_master
     logic hold_valid = 1'b0;             // keep the valids up through an AXI reset
     int   response_delay = 0;            // cycles of bvalid or rvalid before bready or rready, 0 for always ready
 
+    // REQUEST FIELDS
+    logic [7:0]  request_awaddr = 8'h0;
+    logic [31:0] request_wdata = 32'h0;
+    logic [3:0]  request_wstrb = 4'h0;
+    logic [7:0]  request_araddr = 8'h0;
+
     // QUEUES
     axi_request_t write_queue[$];
     axi_request_t read_queue[$];
@@ -246,13 +252,19 @@ module brc_axi_master
                 w_accepted = 1'b0;
                 write_wait = 0;
                 write_state = REQUEST;
-                next_awaddr = request.addr;
-                next_wdata = request.data;
-                next_wstrb = request.strb;
+                request_awaddr = request.addr;
+                request_wdata = request.data;
+                request_wstrb = request.strb;
                 next_awvalid = (write_lag >= 0);
                 next_wvalid = (write_lag <= 0);
             end
         end
+
+        // Address, data and strobes are random while their valid is low, so that a register
+        // written without a handshake shows in the scoreboard.
+        next_awaddr = next_awvalid ? request_awaddr : 8'($urandom);
+        next_wdata = next_wvalid ? request_wdata : $urandom;
+        next_wstrb = next_wvalid ? request_wstrb : 4'($urandom);
 
         next_bready = (response_delay == 0) || (write_state == RESPONSE && seen_bvalid && write_wait >= response_delay);
     end
@@ -334,10 +346,12 @@ module brc_axi_master
                 read_result.start_cycle = edge_number;
                 read_wait = 0;
                 read_state = REQUEST;
-                next_araddr = request.addr;
+                request_araddr = request.addr;
                 next_arvalid = 1'b1;
             end
         end
+
+        next_araddr = next_arvalid ? request_araddr : 8'($urandom);
 
         next_rready = (response_delay == 0) || (read_state == RESPONSE && seen_rvalid && read_wait >= response_delay);
     end
