@@ -102,7 +102,9 @@ Input register
 
 ``brc_band_input`` registers ``in_i``, ``in_q`` and ``in_valid`` with no logic ahead of the
 flops. While the partition is in reset, or when ``in_valid`` is low, the registered sample is
-``(0, 0)`` and its valid bit is 0. We call this sample ``x(s) = i(s) + j*q(s)``.
+``(0, 0)`` and its valid bit is 0. We call this sample ``x(s) = i(s) + j*q(s)``. The partition's
+``rst_n`` pin rises one cycle before block 0 starts. The sample of that cycle is also taken as
+``(0, 0)`` and invalid, and ``A`` stays 0 until step 0.
 
 NCO
 ~~~
@@ -114,10 +116,11 @@ step ``s`` is
 ``PHI(s) = A(s) + P(s) * 2^16 + C(s) * 2^16  (mod 2^32)``
 
 where ``P`` is ``cfg_nco_phase`` and ``C`` the loop correction in force (16-bit phases). The
-correction register loads ``phase_corr`` in the cycle after ``phase_load`` is seen at the pins,
-and the phase register after the three-operand adder holds ``PHI(s)`` in the cycle after the
-input register holds ``x(s)``. The phase register is the point at which a new correction is in
-use.
+first step that uses a new correction is the one whose sample is at the pins in the cycle of
+``phase_load``. The phase register after the three-operand adder holds ``PHI(s)`` in the cycle
+after the input register holds ``x(s)``, so a load at the pins in block cycle 806 reaches the
+phase register in block cycle 808. The phase register is the point at which a new correction is
+in use.
 
 The sine table has 1,024 points per turn and is stored as a quarter wave of 256 unsigned
 12-bit entries:
@@ -287,7 +290,8 @@ Capture and banks
 so an invalid sample is stored as zero with its valid bit clear. The write of block cycle
 ``c`` happens at the clock edge that ends block cycle ``c + 1``. The banks are single-port
 ``fakeram7_256x32`` macros behind the ``brc_bank`` wrapper, with read data one cycle after the
-address.
+address. The window is written and read twice within its own block, so each bank is idle
+in every other block and keeps the previous window until then.
 
 Correlator
 ~~~~~~~~~~
@@ -317,6 +321,9 @@ counted. The pass result is
 ``tone_count`` = number of valid samples (0 to 256, 9 bits), and ``tone_upper`` is 0 for
 pass 1 and 1 for pass 2. Each result is one transfer qualified by ``tone_valid``, high for one
 cycle at the partition's pins: pass 1 in block cycle 522 and pass 2 in block cycle 778.
+
+The main reset clears ``tone_re``, ``tone_im``, ``tone_count`` and ``tone_upper``, which
+otherwise hold their values between transfers.
 
 Because ``theta`` starts at the NCO's own phase, the correlation measures the band after the
 correction, and a change of ``phase_corr`` by ``D`` moves the measured angle by ``D``.
@@ -608,8 +615,40 @@ The RTL declares the scan ports and ties the scan outputs low.
 Size
 ----
 
-The first halfband's length sets the partition's size. Our planned estimate is 27,000 cells per
-partition and 16,000 in the spine at ``HB1_TAPS = 15``.
+The first halfband's length sets the partition's size, and the throughput does not depend on
+it. The plan estimated 27,000 cells per partition and 16,000 in the spine at ``HB1_TAPS = 15``.
+The first synthesis of the full RTL (``flow/synth.tcl``, ASAP7 LVT at SS, before scan and the
+clock tree) counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HB1_TAPS``
+     - Partition cells
+     - Partition cell area (um2)
+     - Flops
+   * - 11
+     - 42,375
+     - 6,529
+     - 4,230
+   * - 15
+     - 49,812
+     - 7,619
+     - 4,958
+   * - 19
+     - 54,168
+     - 8,320
+     - 5,684
+   * - 23
+     - 61,592
+     - 9,352
+     - 6,400
+
+Every length is above the estimate, so ``HB1_TAPS`` is set to 11, the length nearest to it, and
+the planned size is corrected to 42,400 cells per partition and 20,300 in the spine (about
+190,000 in the block). The halfbands take most of it, because every full adder of their
+carry-save trees maps to about three cells. At 11 taps the worst image is -45.0 dBc against the
+-44 dBc limit.
 
 Appendix: coefficients
 ----------------------

@@ -11,6 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import coefficients as coefficient_design  # noqa: E402
 
+HB1_TAPS = 11                # the RTL's default, chosen at the first synthesis
 BLOCK = 4096
 WINDOW = 256
 PHASE_LOAD_CYCLE = 806

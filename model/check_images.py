@@ -132,7 +132,7 @@ def check_overlap(coeffs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--hb1-taps", type=int, nargs="*", default=[15])
+    parser.add_argument("--hb1-taps", type=int, nargs="*", default=[model.HB1_TAPS])
     args = parser.parse_args()
     failures = 0
     for hb1_taps in args.hb1_taps:

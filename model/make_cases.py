@@ -360,9 +360,10 @@ def case_reset_both(hb1_taps):
 # HALFBAND SATURATION
 # Only HB3's 13-bit output can leave its range. At NCO phase 0, lanes 3, 4, 6 and 7 can pass
 # 4095, while lane 1 is the NCO output itself and lanes 0, 2 and 5 stay below 4095.
-SATURATION_LANES = (3, 4, 6, 7)
 SATURATION_SPAN = 32          # steps of one pattern
 SATURATION_GAP = 32           # quiet steps after it, longer than the cascade's response
+SATURATION_PHASES = (0x0000, 0x2000)  # NCO phase offsets of the two pattern blocks: 0 and 45 degrees
+SATURATION_REACH = 4120       # least linear peak of a lane that the patterns drive to its limit
 
 
 def float_halfband(re, im, outer, sign):
@@ -378,10 +379,10 @@ def float_halfband(re, im, outer, sign):
     return model.quarter_shift(out_re, out_im, sign)
 
 
-def lane_response(band, hb1_taps, steps=SATURATION_SPAN):
-    """Response of each HB3 lane in the last step to a unit i or q sample in each step, at NCO phase 0."""
+def lane_response(band, hb1_taps, phase, steps=SATURATION_SPAN):
+    """Response of each HB3 lane in the last step to a unit i or q sample in each step, at a 16-bit NCO phase."""
     stages = model.coefficient_set(hb1_taps).stages
-    sine, cosine = (value / 4096 for value in model.sine_cosine(0))
+    sine, cosine = (value / 4096 for value in model.sine_cosine(phase << 16))
     response = np.zeros((8, steps, 2))
     for t in range(steps):
         for part in range(2):
@@ -394,38 +395,38 @@ def lane_response(band, hb1_taps, steps=SATURATION_SPAN):
     return response
 
 
-def hb3_unsaturated(x_i, x_q, band, hb1_taps):
+def hb3_unsaturated(x_i, x_q, phase, band, hb1_taps):
     stages = model.coefficient_set(hb1_taps).stages
     hb1, hb2, hb3 = model.SHIFT_SIGNS[band]
-    re, im = model.nco_rotate(x_i, x_q, np.zeros(len(x_i), np.int64))
+    re, im = model.nco_rotate(x_i, x_q, phase)
     re, im = model.halfband(re, im, stages[0], 14, hb1)
     re, im = model.halfband(re, im, stages[1], 14, hb2)
     re, _ = model.halfband(re, im, stages[2], 24, hb3)
     return re.reshape(-1, 8)
 
 
-def saturation_patterns(stim, first, hb1_taps):
-    """Full-scale patterns that drive each band's HB3 lanes past both limits, one at a time."""
+def saturation_patterns(stim, first, hb1_taps, phase):
+    """Full-scale patterns that drive HB3 lanes past both limits, one at a time, for every lane that can reach them."""
     events = []
     start_cycle = first
     for band in range(4):
-        response = lane_response(band, hb1_taps)
-        for lane in SATURATION_LANES:
+        response = lane_response(band, hb1_taps, phase)
+        for lane in range(8):
+            if np.abs(response[lane]).sum() * 2047 < SATURATION_REACH:
+                continue
             for sign in (1, -1):
                 window = slice(start_cycle, start_cycle + SATURATION_SPAN)
                 for part in range(2):
                     stim[window, band, part + 1] = np.where(sign * response[lane, :, part] > 0, 2047, -2048)
                 events.append((band, lane, sign, start_cycle + SATURATION_SPAN - 1))
                 start_cycle += SATURATION_SPAN + SATURATION_GAP
-    return events
+    return events, start_cycle
 
 
 def case_tones(hb1_taps):
     saturation = block_cycle(1, 0)
-    events_cycles = 4 * len(SATURATION_LANES) * 2 * (SATURATION_SPAN + SATURATION_GAP)
-    case = Case("tones", saturation + events_cycles + model.OUTPUT_MARGIN, hb1_taps)
     quiet = FrontEnd([], noise=1.0, seed=15)
-    stim = quiet.samples(case.cycles)
+    stim = quiet.samples(block_cycle(3, 0))
     half = STEP0 + BLOCK // 2
     for band, first, last in ((1, 0, half), (3, half, saturation)):
         n = np.arange(first, last)
@@ -434,16 +435,26 @@ def case_tones(hb1_taps):
         stim[first:last, band, 2] = np.clip(np.floor(stim[first:last, band, 2] + tone.imag + 0.5), -2048, 2047)
 
     # Quiet bands after the tones, so that the band sum shows each HB3 limit unchanged
+    # Block 1 drives the lanes that reach a limit at NCO phase 0, block 2 those that reach it at 45 degrees.
     stim[saturation:, :, 1:] = 0
-    events = saturation_patterns(stim, saturation, hb1_taps)
-    case.stim = stim
+    events = []
+    phase = np.zeros(len(stim), np.int64)
+    for block, offset in zip((1, 2), SATURATION_PHASES):
+        found, end = saturation_patterns(stim, block_cycle(block, 0), hb1_taps, offset)
+        events += found
+        phase[block_cycle(block, 0):] = offset << 16
+    cycles = end + model.OUTPUT_MARGIN
+    case = Case("tones", cycles, hb1_taps)
+    case.stim = stim[:cycles]
     start(case)
+    case.configure(block_cycle(1, 100), {model.nco_phase(band): SATURATION_PHASES[1] for band in range(4)})
     case.run()
 
+    check(len(events) >= 8, f"only {len(events)} saturation patterns")
     for band in range(4):
-        x = stim[STEP0:, band]
+        x = case.stim[STEP0:, band]
         lanes = hb3_unsaturated(np.where(x[:, 0] == 1, x[:, 1], 0), np.where(x[:, 0] == 1, x[:, 2], 0),
-                                band, hb1_taps)
+                                phase[STEP0:cycles], band, hb1_taps)
         for event_band, lane, sign, cycle in events:
             if event_band == band:
                 value = lanes[cycle - STEP0, lane]
@@ -592,7 +603,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(CASES))
-    parser.add_argument("--hb1-taps", type=int, default=15)
+    parser.add_argument("--hb1-taps", type=int, default=model.HB1_TAPS)
     parser.add_argument("--out", default=CASE_DIR)
     args = parser.parse_args()
     for name in args.names:

@@ -192,7 +192,7 @@ def test_case_files():
     mismatches = []
     for name in names:
         stim, actions, cycles, expect = model.load_case(os.path.join(folder, name))
-        top = model.TopModel(15)
+        top = model.TopModel(model.HB1_TAPS)
         top.run(stim, [a for a in actions if a[1] not in (model.OP_READ, model.OP_READ_CHECK)], cycles)
         lines = [(e, c, v, [int(x) for x in lanes]) for e, c, v, lanes in top.expect_lines()]
         reads = [a for a in actions if a[1] == model.OP_READ_CHECK]
@@ -219,7 +219,7 @@ def main():
             coeffs.stages[0][1] += 100
         test_halfband_impulse(coeffs)
         test_package_matches(coeffs)
-    test_halfband_tones(model.coefficient_set(15))
+    test_halfband_tones(model.coefficient_set(model.HB1_TAPS))
     test_case_files()
     passed = sum(RESULTS)
     failed = len(RESULTS) - passed

@@ -1,6 +1,6 @@
 // Band partition: one band from its input pins to eight output samples and two tone results.
 module brc_band #(
-    parameter int HB1_TAPS = 15
+    parameter int HB1_TAPS = 11
 ) (
     input  logic [11:0]  in_i,
     input  logic [11:0]  in_q,

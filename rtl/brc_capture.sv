@@ -59,9 +59,6 @@ module brc_capture (
     end
 
     // BANK PORT
-    logic writing;
-
-    assign writing = active && position_now[9:8] == 2'd0;
     assign read = active && position_now[9:8] != 2'd0;
     assign read_first = read && position_now[7:0] == 8'd0;
     assign read_last = read && position_now[7:0] == 8'd255;
@@ -70,7 +67,7 @@ module brc_capture (
 
     assign bank_address = position_now[7:0];
     assign bank_data = {7'd0, sample_valid, sample_q, sample_i};
-    assign bank_write = writing;
+    assign bank_write = active && position_now[9:8] == 2'd0;
     assign bank0_enable = active && !bank_now;
     assign bank1_enable = active && bank_now;
 

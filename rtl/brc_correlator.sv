@@ -24,10 +24,10 @@ module brc_correlator (
 
     // READ TIMING
     // Each flag follows the bank address of its pass, delayed by the pipe index in cycles.
-    logic [4:1] read_pipe;
-    logic [4:1] first_pipe;
+    logic [5:1] read_pipe;
+    logic [5:1] first_pipe;
     logic [9:1] last_pipe;
-    logic [5:1] upper_pipe;
+    logic [6:1] upper_pipe;
     logic       bank_pipe;
     logic       start_pipe;
 
@@ -40,10 +40,10 @@ module brc_correlator (
             bank_pipe <= 1'b0;
             start_pipe <= 1'b0;
         end else begin
-            read_pipe <= {read_pipe[3:1], read};
-            first_pipe <= {first_pipe[3:1], read_first};
+            read_pipe <= {read_pipe[4:1], read};
+            first_pipe <= {first_pipe[4:1], read_first};
             last_pipe <= {last_pipe[8:1], read_last};
-            upper_pipe <= {upper_pipe[4:1], read_upper};
+            upper_pipe <= {upper_pipe[5:1], read_upper};
             bank_pipe <= read_bank;
             start_pipe <= block_start;
         end
@@ -80,14 +80,14 @@ module brc_correlator (
 
     brc_clock_gate u_pipe_gate (
         .clk         (clk),
-        .enable      ((|read_pipe[4:1]) || reset),
+        .enable      ((|read_pipe) || reset),
         .test_enable (scan_en),
         .gated_clk   (pipe_clk)
     );
 
     brc_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (last_pipe[5] || reset),
+        .enable      (last_pipe[6] || reset),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );
@@ -130,18 +130,20 @@ module brc_correlator (
     // BANK WORD
     logic signed [11:0] word_i;
     logic signed [11:0] word_q;
-    logic [4:2]         valid_pipe;
+    logic [5:2]         valid_pipe;
 
     always_ff @(posedge pipe_clk) begin
         if (bank_pipe)
             {valid_pipe[2], word_q, word_i} <= bank1_word;
         else
             {valid_pipe[2], word_q, word_i} <= bank0_word;
-        valid_pipe[4:3] <= valid_pipe[3:2];
+        valid_pipe[5:3] <= valid_pipe[4:2];
     end
 
     // PRODUCTS AND ACCUMULATORS
     // An invalid sample is stored as zero, so its products add nothing.
+    logic signed [24:0] rotated_re;
+    logic signed [24:0] rotated_im;
     logic signed [24:0] product_re;
     logic signed [24:0] product_im;
     logic signed [32:0] sum_re;
@@ -157,23 +159,28 @@ module brc_correlator (
         .index  (theta[31:22]),
         .in_i   (word_i),
         .in_q   (word_q),
-        .out_re (product_re),
-        .out_im (product_im)
+        .out_re (rotated_re),
+        .out_im (rotated_im)
     );
+
+    always_ff @(posedge pipe_clk) begin
+        product_re <= rotated_re;
+        product_im <= rotated_im;
+    end
 
     always_ff @(posedge pipe_clk) begin
         if (reset) begin
             sum_re <= '0;
             sum_im <= '0;
             count <= '0;
-        end else if (first_pipe[4]) begin
+        end else if (first_pipe[5]) begin
             sum_re <= 33'(product_re);
             sum_im <= 33'(product_im);
-            count <= 9'(valid_pipe[4]);
+            count <= 9'(valid_pipe[5]);
         end else begin
             sum_re <= sum_re + 33'(product_re);
             sum_im <= sum_im + 33'(product_im);
-            count <= count + 9'(valid_pipe[4]);
+            count <= count + 9'(valid_pipe[5]);
         end
     end
 
@@ -195,7 +202,7 @@ module brc_correlator (
             hold_re <= 20'((sum_re + 33'sd4096) >>> 13);
             hold_im <= 20'((sum_im + 33'sd4096) >>> 13);
             hold_count <= count;
-            hold_upper <= upper_pipe[5];
+            hold_upper <= upper_pipe[6];
         end
     end
 

@@ -2,7 +2,7 @@
 module brc_halfband
     import brc_coeff_pkg::*;
 #(
-    parameter int HB1_TAPS = 15,
+    parameter int HB1_TAPS = 11,
     parameter int STAGE = 1,
     localparam int LANES = 1 << (STAGE - 1),
     localparam int IN_WIDTH = STAGE == 1 ? 13 : 14,
@@ -28,7 +28,6 @@ module brc_halfband
     localparam int FILTER_PARTS = STAGE == 3 ? 1 : 2;
     localparam int FILTER_DEPTH = LANES + OUTER - 1;
     localparam int CENTRE_DEPTH = 4 * LANES + CENTRE;
-    localparam int CUT_ROWS = 3;
 
     // COEFFICIENTS
     function automatic int coefficient(input int index);
@@ -118,16 +117,15 @@ module brc_halfband
         return count;
     endfunction
 
-    function automatic int levels_to(input int target);
+    function automatic int levels_to_two();
         int levels;
         levels = 0;
-        while (rows_after(levels) > target)
+        while (rows_after(levels) > 2)
             levels++;
         return levels;
     endfunction
 
-    localparam int LEVELS = levels_to(CUT_ROWS);
-    localparam int CUT = rows_after(LEVELS);
+    localparam int LEVELS = levels_to_two();
 
     // VALID AND STEP PARITY
     logic [3:0] valid_pipe;
@@ -153,18 +151,25 @@ module brc_halfband
         localparam int DEPTH = FILTERED && CENTRED ? (FILTER_DEPTH > CENTRE_DEPTH ? FILTER_DEPTH : CENTRE_DEPTH)
                              : FILTERED ? FILTER_DEPTH : CENTRE_DEPTH;
 
-        logic [DEPTH-1:0][IN_WIDTH-1:0] taps;
+        logic [IN_WIDTH-1:0] taps [DEPTH];
 
-        always_ff @(posedge clk) begin
-            for (int lane = 0; lane < LANES; lane++)
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_input
+            always_ff @(posedge clk) begin
                 taps[LANES-1-lane] <= in_data[lane][part];
-            for (int m = LANES; m < DEPTH; m++)
+            end
+        end
+
+        for (genvar m = LANES; m < DEPTH; m++) begin : g_shift
+            always_ff @(posedge clk) begin
                 taps[m] <= taps[m-LANES];
+            end
         end
     end
 
     // FILTERED BRANCHES
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        // The shift negates the filtered output of an odd lane in HB2 and HB3, and its rows take
+        // the negated coefficients instead.
         localparam bit NEGATE = STAGE != 1 && lane % 2 == 1;
 
         logic [FILTER_PARTS-1:0][ROUNDED_WIDTH-1:0] rounded;
@@ -172,12 +177,13 @@ module brc_halfband
         for (genvar part = 0; part < FILTER_PARTS; part++) begin : g_filter
 
             // Symmetric pairs
-            logic [PAIRS-1:0][PAIR_WIDTH-1:0] pairs;
+            logic [PAIR_WIDTH-1:0] pairs [PAIRS];
 
-            always_ff @(posedge clk) begin
-                for (int pair = 0; pair < PAIRS; pair++)
+            for (genvar pair = 0; pair < PAIRS; pair++) begin : g_sum
+                always_ff @(posedge clk) begin
                     pairs[pair] <= PAIR_WIDTH'($signed(g_line[part].taps[LANES-1-lane+pair]))
                                  + PAIR_WIDTH'($signed(g_line[part].taps[LANES-1-lane+OUTER-1-pair]));
+                end
             end
 
             // Rows of the shifted pairs
@@ -204,7 +210,11 @@ module brc_halfband
 
             assign first_rows[TERMS] = CONSTANT_ROW;
 
-            // Compressor tree
+            // Compressor tree down to two rows
+            // Each level lists the rows it passes on first, then the carries and then the sums,
+            // which is roughly their order of arrival. From the third level on, a compressor takes
+            // one row from each third of that list, so the latest row goes through the last XOR
+            // only. The first two levels group neighbouring rows, which line up in weight.
             for (genvar level = 0; level <= LEVELS; level++) begin : g_level
                 localparam int COUNT = rows_after(level);
 
@@ -214,40 +224,45 @@ module brc_halfband
                     assign rows = first_rows;
                 end else begin : g_reduce
                     localparam int ABOVE = rows_after(level - 1);
+                    localparam int GROUPS = ABOVE / 3;
+                    localparam int REST = ABOVE - 3 * GROUPS;
 
-                    for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
+                    for (genvar group = 0; group < GROUPS; group++) begin : g_group
                         logic [SUM_WIDTH-1:0] a;
                         logic [SUM_WIDTH-1:0] b;
                         logic [SUM_WIDTH-1:0] c;
 
-                        assign a = g_level[level-1].rows[3*group];
-                        assign b = g_level[level-1].rows[3*group+1];
-                        assign c = g_level[level-1].rows[3*group+2];
-                        assign rows[2*group] = a ^ b ^ c;
-                        assign rows[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+                        if (level <= 2) begin : g_adjacent
+                            assign a = g_level[level-1].rows[3*group];
+                            assign b = g_level[level-1].rows[3*group+1];
+                            assign c = g_level[level-1].rows[3*group+2];
+                        end else begin : g_spread
+                            assign a = g_level[level-1].rows[group];
+                            assign b = g_level[level-1].rows[GROUPS+group];
+                            assign c = g_level[level-1].rows[2*GROUPS+group];
+                        end
+
+                        assign rows[REST+group] = ((a & b) | (a & c) | (b & c)) << 1;
+                        assign rows[REST+GROUPS+group] = (a ^ b) ^ c;
                     end
 
-                    for (genvar rest = 3 * (ABOVE / 3); rest < ABOVE; rest++) begin : g_pass
-                        assign rows[rest - ABOVE / 3] = g_level[level-1].rows[rest];
+                    for (genvar rest = 0; rest < REST; rest++) begin : g_pass
+                        assign rows[rest] = g_level[level-1].rows[3*GROUPS+rest];
                     end
                 end
             end
 
-            logic [SUM_WIDTH-1:0] cut [CUT];
-            logic [SUM_WIDTH-1:0] total;
+            logic [SUM_WIDTH-1:0] sum_row;
+            logic [SUM_WIDTH-1:0] carry_row;
 
             always_ff @(posedge clk) begin
-                cut <= g_level[LEVELS].rows;
+                sum_row <= g_level[LEVELS].rows[0];
+                carry_row <= g_level[LEVELS].rows[1];
             end
 
-            always_comb begin
-                total = '0;
-                for (int row = 0; row < CUT; row++)
-                    total = total + cut[row];
-            end
-
+            // Carry-propagate adder and rounding
             always_ff @(posedge clk) begin
-                rounded[part] <= total[SUM_WIDTH-1:15];
+                rounded[part] <= ROUNDED_WIDTH'((sum_row + carry_row) >> 15);
             end
         end
     end
@@ -268,10 +283,12 @@ module brc_halfband
         localparam int TAP = 3 * LANES + LANES - 1 - lane + CENTRE;
 
         logic negate_filtered;
-        logic centre_up;
+        logic centre_times_j;  // else times -j
 
+        // Output n is multiplied by d^n. For the filtered output of HB1, n = 2s gives (-1)^s, and a
+        // centre tap, with odd n, is turned by j where bit 1 of n differs from the sign of d.
         assign negate_filtered = STAGE == 1 && odd_pipe[3];
-        assign centre_up = (STAGE == 1 ? odd_pipe[3] : lane % 2 == 1) ^ (STAGE == 3 || shift_up);
+        assign centre_times_j = (STAGE == 1 ? odd_pipe[3] : lane % 2 == 1) ^ (STAGE == 3 || shift_up);
 
         for (genvar part = 0; part < OUT_PARTS; part++) begin : g_part
             logic signed [CLAMP_WIDTH-1:0] filtered;
@@ -282,7 +299,7 @@ module brc_halfband
             // The centre tap turns by j or -j, which crosses the real and imaginary parts.
             assign filtered = CLAMP_WIDTH'($signed(g_lane[lane].rounded[part]));
             assign across = CLAMP_WIDTH'($signed(g_line[1-part].taps[TAP]));
-            assign centre = (centre_up ^ (part == 1)) ? -across : across;
+            assign centre = (centre_times_j ^ (part == 1)) ? -across : across;
             assign clamped = saturate(filtered);
 
             assign out_data[2*lane][part] = negate_filtered ? -clamped : clamped;

@@ -54,8 +54,15 @@ module brc_nco (
             correction <= correction_now;
     end
 
+    // Both sums are formed before the load select, so its fanout of sixteen stays off the adders.
+    logic [15:0] phase_kept;
+    logic [15:0] phase_loaded;
+
+    assign phase_kept = accumulator[31:16] + phase_offset + correction;
+    assign phase_loaded = accumulator[31:16] + phase_offset + correction_in;
+
     always_ff @(posedge clk) begin
-        phase[31:16] <= accumulator[31:16] + phase_offset + correction_now;
+        phase[31:16] <= correction_load ? phase_loaded : phase_kept;
         phase[15:0] <= accumulator[15:0];
     end
 

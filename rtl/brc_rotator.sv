@@ -23,35 +23,28 @@ module brc_rotator #(
         return 12'($rtoi($floor(4095.0 * $sin(angle) + 0.5)));
     endfunction
 
-    function automatic logic [255:0][11:0] quarter_wave();
-        logic [255:0][11:0] table_value;
-        for (int r = 0; r < 256; r++)
-            table_value[r] = quarter_entry(r);
-        return table_value;
-    endfunction
+    logic [11:0] quarter_wave [256];
 
-    localparam logic [255:0][11:0] QUARTER_WAVE = quarter_wave();
+    for (genvar r = 0; r < 256; r++) begin : g_entry
+        localparam logic [11:0] ENTRY = quarter_entry(r);
+
+        assign quarter_wave[r] = ENTRY;
+    end
 
     // SINE AND COSINE
     // Sine takes entry r in quadrants 0 and 2 and entry 255 - r in 1 and 3, and cosine the other.
     logic [1:0]         quadrant;
-    logic [11:0]        rising;
-    logic [11:0]        falling;
+    logic [11:0]        sine_entry;
+    logic [11:0]        cosine_entry;
     logic signed [12:0] sine_now;
     logic signed [12:0] cosine_now;
 
     assign quadrant = index[9:8];
-    assign rising = QUARTER_WAVE[index[7:0]];
-    assign falling = QUARTER_WAVE[~index[7:0]];
+    assign sine_entry = quarter_wave[index[7:0] ^ {8{quadrant[0]}}];
+    assign cosine_entry = quarter_wave[~index[7:0] ^ {8{quadrant[0]}}];
 
-    always_comb begin
-        sine_now = 13'(quadrant[0] ? falling : rising);
-        cosine_now = 13'(quadrant[0] ? rising : falling);
-        if (quadrant[1])
-            sine_now = -sine_now;
-        if (quadrant[1] ^ quadrant[0])
-            cosine_now = -cosine_now;
-    end
+    assign sine_now = quadrant[1] ? -13'(sine_entry) : 13'(sine_entry);
+    assign cosine_now = (quadrant[1] ^ quadrant[0]) ? -13'(cosine_entry) : 13'(cosine_entry);
 
     logic signed [12:0] sine;
     logic signed [12:0] cosine;
@@ -131,6 +124,9 @@ module brc_rotator #(
 
     localparam int LEVELS = levels_to_two();
 
+    // Each level lists the rows it passes on first, then the carries and then the sums. From the
+    // third level on, a compressor takes one row from each third of that list, so the latest row
+    // goes through the last XOR only.
     for (genvar part = 0; part < 2; part++) begin : g_part
         for (genvar level = 0; level <= LEVELS; level++) begin : g_level
             localparam int COUNT = rows_after(level);
@@ -143,21 +139,30 @@ module brc_rotator #(
                 assign rows = im_rows;
             end else begin : g_reduce
                 localparam int ABOVE = rows_after(level - 1);
+                localparam int GROUPS = ABOVE / 3;
+                localparam int REST = ABOVE - 3 * GROUPS;
 
-                for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
+                for (genvar group = 0; group < GROUPS; group++) begin : g_group
                     logic [SUM_WIDTH-1:0] a;
                     logic [SUM_WIDTH-1:0] b;
                     logic [SUM_WIDTH-1:0] c;
 
-                    assign a = g_level[level-1].rows[3*group];
-                    assign b = g_level[level-1].rows[3*group+1];
-                    assign c = g_level[level-1].rows[3*group+2];
-                    assign rows[2*group] = a ^ b ^ c;
-                    assign rows[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+                    if (level <= 2) begin : g_adjacent
+                        assign a = g_level[level-1].rows[3*group];
+                        assign b = g_level[level-1].rows[3*group+1];
+                        assign c = g_level[level-1].rows[3*group+2];
+                    end else begin : g_spread
+                        assign a = g_level[level-1].rows[group];
+                        assign b = g_level[level-1].rows[GROUPS+group];
+                        assign c = g_level[level-1].rows[2*GROUPS+group];
+                    end
+
+                    assign rows[REST+group] = ((a & b) | (a & c) | (b & c)) << 1;
+                    assign rows[REST+GROUPS+group] = (a ^ b) ^ c;
                 end
 
-                for (genvar rest = 3 * (ABOVE / 3); rest < ABOVE; rest++) begin : g_pass
-                    assign rows[rest - ABOVE / 3] = g_level[level-1].rows[rest];
+                for (genvar rest = 0; rest < REST; rest++) begin : g_pass
+                    assign rows[rest] = g_level[level-1].rows[3*GROUPS+rest];
                 end
             end
         end
