@@ -56,3 +56,8 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# POWER
+# The activity of the testbench's sustained workload, at the first partition.
+[power]
+workload = "case=workload"

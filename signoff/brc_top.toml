@@ -31,3 +31,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["u_band*_scan_lockup_*"]
+reason = "each top chain passes from the spine's clock tree into a partition's through a lockup latch, which holds the bit for half a period"
+
+# POWER
+[power]
+workload = "case=workload"

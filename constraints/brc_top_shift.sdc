@@ -1,0 +1,41 @@
+# CLOCK
+# The divider's clock gate is open in shift, so every register shifts on clk and no AXI clock is defined.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan enable is held high, so every flop shifts and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT ELECTRICALS
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT DELAYS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set synchronous {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {rst_n s_axi_aresetn}} { lappend synchronous $port }
+}
+set_input_delay {*}$outside -max 4000 $synchronous
+set_input_delay {*}$outside -min 0 $synchronous
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# ASYNCHRONOUS RESETS
+# Both resets are asserted asynchronously and released through a three-flop synchronizer, so their
+# paths keep a bound to the first stage and no hold check.
+set_input_delay {*}$outside 0 [get_ports {rst_n s_axi_aresetn}]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+# The synchronizers' first stage takes the reset release at any time, so no hold relation exists.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

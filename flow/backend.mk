@@ -1,0 +1,111 @@
+# CLOCK TREE
+# Repair after the tree and on global routes sees both corners, with the bank's view in each.
+CORNERS_REPAIR := slow fast
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 15
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 12
+export HOLD_BUFFER_PERCENT := 30
+# Each partition's clock pin is driven by a buffer of its own, whose delay at the slow corner the
+# tree's target allows for.
+export PARTITION_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+export PARTITION_CLOCK_BUFFER_DELAY := 15
+
+# ROUTING
+export ROUTE_ADJUSTMENT_BAND := M2 0.45 M3 0.3 M4 0.15 M5 0.15
+export ROUTE_ADJUSTMENT_TOP := M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+export ROUTE_SETUP_LIMIT := -60
+
+# FINISHING
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+BACKEND_SCRIPTS := flow/platform.tcl flow/constraints.tcl flow/reports.tcl $(CONSTRAINTS)
+
+.PHONY: band-cts band-route band-final band-views band-eco band-gds top-cts top-route top-final top-eco top-gds gds
+
+# PARTITION
+band-cts: $(BAND)/cts.odb
+band-route: $(BAND)/routed.odb
+band-final: $(BAND)/final.odb $(BAND)/views.done
+band-gds: $(BAND)/final.gds
+
+$(BAND)/cts.odb: $(BAND)/placed.odb flow/cts.tcl flow/clock_pins.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/cts.log flow/cts.tcl
+
+$(BAND)/routed.odb: $(BAND)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/route.log flow/route.tcl
+
+$(BAND)/fill.odb: $(BAND)/routed.odb flow/fill.tcl flow/platform.tcl
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(BAND)/fill.log flow/fill.tcl
+
+$(BAND)/final.odb: $(BAND)/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/final.log flow/final.tcl
+
+# FINAL VIEWS
+# One session a corner, as for the placed views, which these replace under the same names. The slow
+# session comes last and writes the LEF.
+band-views: $(BAND)/views.done
+
+$(BAND)/views.done: $(BAND)/final.odb flow/views.tcl $(CONSTRAINTS)
+	for corner in fast typical slow; do \
+	  DESIGN=brc_band INPUT=$< OUTPUT_DIR=$(BAND) CORNER=$$corner \
+	    $(OPENROAD) -log $(BAND)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	touch $@
+
+$(BAND)/final.gds: $(BAND)/final.odb flow/gds.sh
+	flow/gds.sh brc_band $(BAND) > $(BAND)/gds.log 2>&1 || { tail $(BAND)/gds.log; exit 1; }
+
+# TOP
+# The top is synthesized and placed again on the partition's final views before its own back end.
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/routed.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+gds: band-gds top-gds
+
+$(TOP)/synth.v $(TOP)/floorplan.odb: $(BAND)/views.done
+
+$(TOP)/cts.odb: $(TOP)/placed.odb flow/cts.tcl flow/clock_pins.tcl $(BACKEND_SCRIPTS) $(BAND)/brc_band.lef
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/cts.log flow/cts.tcl
+
+$(TOP)/routed.odb: $(TOP)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/route.log flow/route.tcl
+
+$(TOP)/fill.odb: $(TOP)/routed.odb flow/fill.tcl flow/platform.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) $(OPENROAD) -log $(TOP)/fill.log flow/fill.tcl
+
+$(TOP)/final.odb: $(TOP)/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/final.log flow/final.tcl
+
+$(TOP)/final.gds: $(TOP)/final.odb $(BAND)/final.gds flow/gds.sh
+	flow/gds.sh brc_top $(TOP) $(BAND)/brc_band.lef $(BAND)/final.gds > $(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
+
+# ECO
+# A scripted round on the finished database for the last violations. It reads that database's own
+# parasitics, and its result is finished again in a folder of its own.
+band-eco: $(BAND)/eco/final.odb
+
+$(BAND)/eco/routed.odb: $(BAND)/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+	@mkdir -p $(BAND)/eco
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/eco/eco.log flow/eco.tcl
+
+$(BAND)/eco/fill.odb: $(BAND)/eco/routed.odb flow/fill.tcl flow/platform.tcl
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(BAND)/eco/fill.log flow/fill.tcl
+
+$(BAND)/eco/final.odb: $(BAND)/eco/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/eco/final.log flow/final.tcl
+
+top-eco: $(TOP)/eco/final.odb
+
+$(TOP)/eco/routed.odb: $(TOP)/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+	@mkdir -p $(TOP)/eco
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/eco/eco.log flow/eco.tcl
+
+$(TOP)/eco/fill.odb: $(TOP)/eco/routed.odb flow/fill.tcl flow/platform.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) $(OPENROAD) -log $(TOP)/eco/fill.log flow/fill.tcl
+
+$(TOP)/eco/final.odb: $(TOP)/eco/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/eco/final.log flow/final.tcl

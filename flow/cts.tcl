@@ -1,0 +1,65 @@
+source flow/platform.tcl
+read_db $::env(INPUT)
+apply_dont_use
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/reports.tcl
+source flow/clock_pins.tcl
+set design $::env(DESIGN)
+set block [ord::get_db_block]
+
+source flow/constraints.tcl
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and M5 (19 ohm/um on M5),
+# so the builder sizes it from M5's figures.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, which it balances only coarsely against the
+# registers. Their clock pins come off the clock net here and go back onto the register tree below.
+set macro_clocks [detach_macro_clocks $block]
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# TIMING AFTER THE TREE
+# The port delays count from the registers' mean clock arrival, which exists only now, so the SDC is
+# read again, and once more after the macros join the tree.
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {$design eq "brc_top"} {
+  attach_partition_clocks $block $macro_clocks slow $::env(BAND_VIEWS)/brc_band_slow.lib \
+    $::env(PARTITION_CLOCK_BUFFER) $::env(PARTITION_CLOCK_BUFFER_DELAY)
+} else {
+  attach_macro_clocks $block $macro_clocks
+}
+source flow/constraints.tcl
+estimate_parasitics -placement
+report_stage cts_tree
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# REPAIR
+# Setup first, then hold at both corners. The margins cover the difference between placement
+# parasitics and extraction, and the few picoseconds that flat timing loses inside the partition.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew -digits 1
+if {$design eq "brc_top"} {
+  foreach corner [sta::scenes] {
+    report_partition_clocks $block $macro_clocks $corner $::env(BAND_VIEWS)/brc_band_$corner.lib
+  }
+}
+write_db $::env(OUTPUT)

@@ -1,0 +1,32 @@
+source flow/platform.tcl
+read_db $::env(INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/reports.tcl
+set design $::env(DESIGN)
+set directory [file dirname $::env(OUTPUT)]
+
+# FINAL VIEWS
+# Database and DEF come first, since extraction drops the router's patches.
+global_connect
+write_db $::env(OUTPUT)
+write_def $directory/final.def
+write_verilog -remove_cells [find_physical_only_masters] $directory/final.v
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so every corner gets the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow typical fast} {
+  write_spef $directory/final_$corner.spef
+}
+
+# TIMING
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $directory/final_$corner.spef
+}
+report_stage final
+report_clock_skew -digits 1
+report_clock_latency -digits 1

@@ -1,0 +1,42 @@
+source flow/platform.tcl
+read_db $::env(INPUT)
+apply_dont_use
+source $::env(PLATFORM_DIR)/setRC.tcl
+set design $::env(DESIGN)
+set report_dir [file dirname $::env(OUTPUT)]
+
+source flow/constraints.tcl
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Without it, repair left the net from a south-row
+# partition's scan output to the top's north edge unbuffered (46.8 fF, 748 ps of slew at the port).
+# The top's band inputs are left to the partitions' own input buffers, because their pins lie over
+# the partitions, where there is no row for a buffer (DPL-0036).
+set band_inputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {band?_*} [$bterm getName]]} { lappend band_inputs [$bterm getNet] }
+}
+foreach net $band_inputs { $net setDoNotTouch 1 }
+buffer_ports
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+foreach net $band_inputs { $net setDoNotTouch 0 }
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_wns -digits 1
+
+write_db $::env(OUTPUT)

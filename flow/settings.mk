@@ -1,0 +1,35 @@
+# PLATFORM
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS := 4
+export TMPDIR := /tmp
+
+# SYNTHESIS
+# The first threshold voltage listed gives the flip-flops, ties and clock buffers. Mapping uses LVT
+# and RVT, and placement may swap a gate to SLVT where a path needs it; the SLVT share is checked
+# after synthesis and after placement.
+export SYNTH_VT := L R
+export LIBRARY_VT := L R SL
+export SYNTH_CORNER := SS
+export SYNTH_CLOCK_PS := 889
+export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+# Synthesis keeps scan flops and clock gates out of mapping. Placement may size the scan flops, but
+# keeps them LVT.
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+export SLVT_SHARE_MAX := 0.28
+
+# FLOORPLAN
+export BAND_UTILIZATION := 0.54
+export BAND_MARGIN := 1.08
+export BANK_HALO := 1.62
+export PIN_PITCH := 0.192
+export CHANNEL_WIDTH := 8.0
+export SPINE_UTILIZATION := 0.50
+export SIGNAL_LAYERS_BAND := M2-M5
+export CLOCK_LAYERS_BAND := M4-M5
+export SIGNAL_LAYERS_TOP := M2-M7
+export CLOCK_LAYERS_TOP := M4-M7
+
+# PLACEMENT
+export PLACE_DENSITY_BAND := 0.60
+export PLACE_DENSITY_TOP := 0.65

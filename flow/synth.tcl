@@ -1,0 +1,64 @@
+yosys -import
+
+set design $::env(DESIGN)
+set output $::env(OUTPUT)
+set platform $::env(PLATFORM_DIR)/lib/NLDM
+set corner $::env(SYNTH_CORNER)
+
+# LIBRARIES
+set libraries {}
+foreach vt $::env(SYNTH_VT) {
+  lappend libraries $platform/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+  lappend libraries $platform/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  lappend libraries $platform/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+  lappend libraries $platform/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  lappend libraries $platform/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+set primary [lindex $::env(SYNTH_VT) 0]
+set flop_library $platform/asap7sc7p5t_SEQ_${primary}VT_${corner}_nldm_220123.lib
+
+set liberty_args {}
+foreach library $libraries { lappend liberty_args -liberty $library }
+set dont_use_args {}
+foreach pattern $::env(SYNTH_DONT_USE) { lappend dont_use_args -dont_use $pattern }
+
+foreach library $libraries { read_liberty -lib $library }
+read_liberty -lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# A hardened partition is a black box known from its own timing view, so its RTL is not read here.
+foreach view $::env(PARTITION_VIEWS) { read_liberty -lib $view }
+
+# ELABORATION
+set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --threads $::env(THREADS) --top $design]
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+# Flattening with a slash keeps the RTL's instance paths (u_spine/u_clock_div/u_gate/u_icg) for the SDC.
+scratchpad -set flatten.separator /
+synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys rename -wire
+opt -purge
+
+# MAPPING
+# No adder map: full adders from the kit's FAx1 and HAxp5 cost a stage at this clock.
+dfflibmap -liberty $flop_library {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints $::env(OUTPUT_DIR)/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"
+puts $handle "set_load 3.898"
+close $handle
+abc -script $::env(SYNTH_ABC_SCRIPT) {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(SYNTH_CLOCK_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+insbuf -buf BUFx2_ASAP7_75t_$primary A Y
+
+# REPORTS
+tee -o $::env(OUTPUT_DIR)/synth_stat.txt stat {*}$liberty_args -liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $output

@@ -1,0 +1,186 @@
+Runs
+====
+
+Placed timing is at the slow corner (SS, 0.63 V, 100 C) with the scan flops, clock gates, 5% derates
+and 27 ps of setup uncertainty, before the clock tree. Hold is the same session's, with ideal
+clocks and no hold repair. The top's figures rest on the placed partition's abstract, so they are
+estimates. Overflow and DRC come with routing, which has not run yet. Area is the design area of
+the placed database, the partition's with its banks and the top's with its four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - brc_band 1
+     - placed
+     - -5.4
+     - -18.9
+     - -8.8
+     - not routed
+     - not run
+     - 7,966
+     - band_place_first
+   * - brc_band 2
+     - placed
+     - -4.5
+     - -9.2
+     - -8.6
+     - not routed
+     - not run
+     - 7,963
+     - band_place_first
+   * - brc_band 3
+     - placed
+     - -3.5
+     - -11.1
+     - -8.5
+     - not routed
+     - not run
+     - 7,972
+     -
+   * - brc_band 4
+     - placed
+     - -35.4
+     - -11,060.2
+     - -8.2
+     - not routed
+     - not run
+     - 8,592
+     - band_synth_slvt
+   * - brc_band 5
+     - placed
+     - -8.6
+     - -188.1
+     - -10.1
+     - not routed
+     - not run
+     - 8,059
+     -
+   * - brc_band 6
+     - placed
+     - -6.7
+     - -22.2
+     - -9.0
+     - not routed
+     - not run
+     - 8,029
+     -
+   * - brc_band 7
+     - placed
+     - -5.8
+     - -7.4
+     - -9.9
+     - not routed
+     - not run
+     - 8,111
+     -
+   * - brc_band 8
+     - placed
+     - -5.3
+     - -7.1
+     - -9.5
+     - not routed
+     - not run
+     - 8,096
+     -
+   * - brc_top 1
+     - placed
+     - -8.4
+     - -9.2
+     - -3.0
+     - not routed
+     - not run
+     - 63,866
+     - top_place_first
+   * - brc_top 2
+     - placed
+     - -2.8
+     - -2.8
+     - -1.0
+     - not routed
+     - not run
+     - 63,862
+     - top_place_first
+   * - brc_top 3a
+     - detailed placement failed (DPL-0017)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+     - top_place_first
+   * - brc_top 3
+     - placed
+     - -4.2
+     - -9.8
+     - +4.6
+     - not routed
+     - not run
+     - 63,849
+     - top_place_first
+   * - brc_top 4
+     - placed
+     - -6.9
+     - -53.9
+     - -10.3
+     - not routed
+     - not run
+     - 61,546
+     -
+   * - brc_top 5
+     - placed
+     - -3.1
+     - -9.4
+     - -10.8
+     - not routed
+     - not run
+     - 62,663
+     -
+   * - brc_top 6
+     - placed
+     - -10.0
+     - -48.7
+     - +4.3
+     - not routed
+     - not run
+     - 63,910
+     - top_abstract_clock
+   * - brc_top 7
+     - placed
+     - -3.1
+     - -9.2
+     - -10.2
+     - not routed
+     - not run
+     - 64,820
+     - top_abstract_clock
+   * - brc_top 8
+     - placed
+     - -9.3
+     - -43.7
+     - -7.7
+     - not routed
+     - not run
+     - 65,283
+     - port_buffers
+
+Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 8 map to LVT and
+RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
+has 3,724 flip-flops in the partition, run 5 4,906, run 6 4,960, runs 7 and 8 4,958. Top run 1 is on
+partition run 2, top runs 2 and 3 on partition run 3, and top runs 4 to 8 on partition runs 4 to 8.
+Top runs 1 to 6 read partition outputs about 400 ps early (top_abstract_clock). Both runs 7 passed the
+early sign-off run (lock, placement, exceptions, constrained, sdc) and check_floorplan at both
+levels.
+
+Other records: band_grid_ring (partition grid), top_m7_straps (top grid), axi_reference (AXI
+port delays against a generated clock) and check_bad_inputs (the project's own checks on inputs
+that must fail).

@@ -1,0 +1,54 @@
+# OWN CHECKS
+# Scan shift and flat timing run on the final views once both levels have them, and otherwise on
+# netlists and estimated parasitics written from the placed databases.
+CHECKS := build/checks
+CHECK_BAND ?= build/brc_band
+CHECK_TOP ?= build/brc_top
+STA ?= sta -no_init -exit
+
+FINAL_VIEWS := $(foreach level,$(CHECK_BAND) $(CHECK_TOP),$(level)/final.v $(level)/final_slow.spef $(level)/final_fast.spef)
+ifeq ($(words $(wildcard $(FINAL_VIEWS))),6)
+CHECK_STAGE := final
+CHECK_BAND_NETLIST := $(CHECK_BAND)/final.v
+CHECK_TOP_NETLIST := $(CHECK_TOP)/final.v
+check_spef = $(1)/final_$(2).spef
+CHECK_PARASITICS := extracted
+CHECK_CLOCKS := propagated
+else
+CHECK_STAGE := placed
+CHECK_BAND_NETLIST := $(CHECKS)/placed/brc_band.v
+CHECK_TOP_NETLIST := $(CHECKS)/placed/brc_top.v
+check_spef = $(CHECKS)/placed/$(notdir $(1)).spef
+CHECK_PARASITICS := placement estimates
+CHECK_CLOCKS := ideal
+endif
+
+.PHONY: scan-shift flat-timing flat-timing-slow flat-timing-fast
+
+$(CHECKS)/placed/brc_band.v: $(CHECK_BAND)/placed.odb scripts/placed_views.tcl flow/platform.tcl flow/constraints.tcl
+	@mkdir -p $(CHECKS)/placed
+	DESIGN=brc_band INPUT=$< OUTPUT_DIR=$(CHECKS)/placed \
+	  $(OPENROAD) -log $(CHECKS)/placed/brc_band.log scripts/placed_views.tcl
+
+$(CHECKS)/placed/brc_top.v: $(CHECK_TOP)/placed.odb scripts/placed_views.tcl flow/platform.tcl flow/constraints.tcl
+	@mkdir -p $(CHECKS)/placed
+	DESIGN=brc_top INPUT=$< OUTPUT_DIR=$(CHECKS)/placed BAND_VIEWS=$(CHECK_BAND) \
+	  $(OPENROAD) -log $(CHECKS)/placed/brc_top.log scripts/placed_views.tcl
+
+scan-shift: $(CHECK_BAND_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS)/scan
+	$(PYTHON) scripts/scan_shift.py --band $(CHECK_BAND_NETLIST) --top $(CHECK_TOP_NETLIST) \
+	  --band-stitch-log $(CHECK_BAND)/global_place.log --top-stitch-log $(CHECK_TOP)/global_place.log \
+	  --work $(CHECKS)/scan > $(CHECKS)/scan/scan_shift.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/scan/scan_shift.log; exit $$status
+
+flat-timing: flat-timing-slow flat-timing-fast
+
+# One session a corner
+flat-timing-slow flat-timing-fast: flat-timing-%: $(CHECK_BAND_NETLIST) $(CHECK_TOP_NETLIST) scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS)/flat
+	CORNER=$* TOP_NETLIST=$(CHECK_TOP_NETLIST) BAND_NETLIST=$(CHECK_BAND_NETLIST) \
+	  TOP_SPEF=$(call check_spef,$(CHECK_TOP),$*) BAND_SPEF=$(call check_spef,$(CHECK_BAND),$*) \
+	  SDC=constraints/brc_top_func.sdc BUDGETS=doc/budgets.rst PARASITICS="$(CHECK_PARASITICS)" CLOCKS=$(CHECK_CLOCKS) \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(CHECKS)/flat/$*.log; exit $$status
