@@ -109,3 +109,4 @@ clean-band:
 
 clean-top:
 	rm -f $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.log
+include scripts/ci.mk

@@ -54,10 +54,10 @@ row's wires run south on M7 over the north row (124.2 um) and the channel (8.1 u
 to their pins, so we allow 150 ps for that crossing. The partition's input delay on these
 pins is 550 ps, which leaves it 311.9 ps after uncertainty.
 
-The placed top gives 74.8 ps from the port to the pins of ``u_band1`` and ``u_band3``, for an
-unbuffered wire of 25.0 fF, and 1.6 ps to the north row's pins (placement estimate, slow corner).
-Each partition's view asks 26.6 ps of its 311.9 ps for the path from these pins to the input
-register.
+The placed top gives 74.3 ps from the port to the pins of ``u_band1`` and ``u_band3``, for an
+unbuffered wire of 24.9 fF, and 1.4 ps to the north row's pins (placement estimate, slow corner).
+Each partition's view asks 49.8 ps of its 311.9 ps for the path from these pins, through the
+partition's input buffer, to the input register.
 
 Hold
 ----
@@ -152,8 +152,7 @@ functional mode. In scan shift every port has 40% of the 10 ns period outside, i
 The same figures stand in the partition's sign-off configuration as its port limits.
 
 The placed partition (slow corner, ideal clock, placement parasitics, before hold repair) stands
-against these budgets as follows. The inputs' hold misses are the register's own hold time with
-no data path, which the hold repair after the clock tree covers.
+against these budgets as follows. Its input buffers give every input its hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -162,17 +161,17 @@ no data path, which the hold repair after the clock tree covers.
      - Worst setup slack (ps)
      - Worst hold slack (ps)
    * - band inputs
-     - +280.5
-     - -8.0
+     - +255.0
+     - +13.1
    * - spine-side inputs
-     - +163.4
-     - -7.8
+     - +121.9
+     - +11.3
    * - ``out_data``, ``out_valid``
-     - +30.5
-     - +80.4
+     - +45.4
+     - +85.2
    * - ``tone_*``
-     - +63.4
-     - +80.5
+     - +67.0
+     - +86.7
 
 The placed top, timed against the placed partition's view, gives the other side. These figures
 leave out the clock offset between the levels, which comes with the clock trees.
@@ -184,20 +183,20 @@ leave out the clock offset between the levels, which comes with the clock trees.
      - Worst setup slack (ps)
      - Worst hold slack (ps)
    * - band inputs to the south row
-     - +357.3
-     - +51.2
+     - +336.7
+     - +72.2
    * - band inputs to the north row
-     - +432.2
-     - -10.2
+     - +409.6
+     - +10.9
    * - spine to partition inputs
-     - +472.7
-     - +59.6
+     - +472.0
+     - +79.1
    * - partition samples to the landing registers
-     - +612.6
-     - +89.5
+     - +649.0
+     - +90.8
    * - partition tone results to the landing registers
-     - +647.4
-     - +89.8
+     - +672.8
+     - +91.8
 
 AXI4-Lite timing at the block boundary
 --------------------------------------

@@ -2,7 +2,6 @@ source flow/platform.tcl
 read_db $::env(INPUT)
 apply_dont_use
 source $::env(PLATFORM_DIR)/setRC.tcl
-set design $::env(DESIGN)
 
 source flow/constraints.tcl
 

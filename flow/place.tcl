@@ -2,7 +2,6 @@ source flow/platform.tcl
 read_db $::env(INPUT)
 apply_dont_use
 source $::env(PLATFORM_DIR)/setRC.tcl
-set design $::env(DESIGN)
 set report_dir [file dirname $::env(OUTPUT)]
 
 source flow/constraints.tcl

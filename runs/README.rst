@@ -91,6 +91,15 @@ the placed database, the partition's with its banks and the top's with its four 
      - not run
      - 8,096
      -
+   * - brc_band 9
+     - placed
+     - -5.3
+     - -7.2
+     - +8.5
+     - not routed
+     - not run
+     - 8,132
+     - port_buffers
    * - brc_top 1
      - placed
      - -8.4
@@ -172,14 +181,51 @@ the placed database, the partition's with its banks and the top's with its four 
      - not run
      - 65,283
      - port_buffers
+   * - brc_top 9a
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+     - port_buffers
+   * - brc_top 9
+     - placed
+     - -3.0
+     - -7.6
+     - +10.9
+     - not routed
+     - not run
+     - 64,931
+     - port_buffers
+   * - brc_band 10
+     - placed
+     - +12.5
+     - 0.0
+     - +10.6
+     - not routed
+     - not run
+     - 6,920
+     - hb1_taps_11
+   * - brc_top 10
+     - placed
+     - -11.8
+     - -41.8
+     - +8.4
+     - not routed
+     - not run
+     - 56,169
+     - hb1_taps_11
 
-Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 8 map to LVT and
+Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
-has 3,724 flip-flops in the partition, run 5 4,906, run 6 4,960, runs 7 and 8 4,958. Top run 1 is on
-partition run 2, top runs 2 and 3 on partition run 3, and top runs 4 to 8 on partition runs 4 to 8.
-Top runs 1 to 6 read partition outputs about 400 ps early (top_abstract_clock). Both runs 7 passed the
+has 3,724 flip-flops in the partition, run 5 4,906, run 6 4,960 and runs 7 to 9 4,958. Top run 1 is on
+partition run 2, top runs 2 and 3 on partition run 3, and top runs 4 to 9 on partition runs 4 to 9.
+Top runs 1 to 6 read partition outputs about 400 ps early (top_abstract_clock). Runs 7 and 9 passed the
 early sign-off run (lock, placement, exceptions, constrained, sdc) and check_floorplan at both
-levels.
+levels. Run 9 puts a buffer at every port. Run 10 is the first at ``HB1_TAPS = 11`` (hb1_taps_11) and is
+the current state of the flow.
 
 Other records: band_grid_ring (partition grid), top_m7_straps (top grid), axi_reference (AXI
 port delays against a generated clock) and check_bad_inputs (the project's own checks on inputs

@@ -33,3 +33,15 @@ its first bank turned back to R0, so that its pins face the west edge::
 The exit code was 1. The same check passed on the placed partition and the placed top, and it
 also failed once when the flow's settings were missing from the environment (can't read
 ``::env(SIGNAL_LAYERS_BAND)``), which is how a check that can't run must end.
+
+Four-state reset check
+----------------------
+
+``scripts/xcheck.sh`` simulates ``brc_top`` in Icarus from an unknown state through both resets
+and fails on an unknown control output. On a copy of the RTL whose ``sum_valid`` register only
+holds its value, it failed as it must::
+
+   XCHECK unknown control output at cycle 153: sum_valid=x awready=0 wready=0 bvalid=0 bresp=00 arready=0 rvalid=0 rresp=00
+   XCHECK FAIL 449
+
+The script's exit code was 1. On the RTL it prints ``XCHECK PASS`` in 20 s.

@@ -23,17 +23,20 @@ CHECK_PARASITICS := placement estimates
 CHECK_CLOCKS := ideal
 endif
 
-.PHONY: scan-shift flat-timing flat-timing-slow flat-timing-fast
+.PHONY: scan-shift flat-timing flat-timing-slow flat-timing-fast FORCE
 
-$(CHECKS)/placed/brc_band.v: $(CHECK_BAND)/placed.odb scripts/placed_views.tcl flow/platform.tcl flow/constraints.tcl
+# The checks read the databases as they stand and never start the flow, so the views are
+# written again only when their database is newer.
+$(CHECKS)/placed/brc_band.v $(CHECKS)/placed/brc_top.v: $(CHECKS)/placed/%.v: FORCE
 	@mkdir -p $(CHECKS)/placed
-	DESIGN=brc_band INPUT=$< OUTPUT_DIR=$(CHECKS)/placed \
-	  $(OPENROAD) -log $(CHECKS)/placed/brc_band.log scripts/placed_views.tcl
+	@database=$(if $(filter brc_band,$*),$(CHECK_BAND),$(CHECK_TOP))/placed.odb; \
+	  if [ ! -f $@ ] || [ $$database -nt $@ ] || [ scripts/placed_views.tcl -nt $@ ]; then \
+	    echo "placed views of $* from $$database"; \
+	    DESIGN=$* INPUT=$$database OUTPUT_DIR=$(CHECKS)/placed BAND_VIEWS=$(CHECK_BAND) \
+	      $(OPENROAD) -log $(CHECKS)/placed/$*.log scripts/placed_views.tcl > /dev/null || exit 1; \
+	  fi
 
-$(CHECKS)/placed/brc_top.v: $(CHECK_TOP)/placed.odb scripts/placed_views.tcl flow/platform.tcl flow/constraints.tcl
-	@mkdir -p $(CHECKS)/placed
-	DESIGN=brc_top INPUT=$< OUTPUT_DIR=$(CHECKS)/placed BAND_VIEWS=$(CHECK_BAND) \
-	  $(OPENROAD) -log $(CHECKS)/placed/brc_top.log scripts/placed_views.tcl
+FORCE:
 
 scan-shift: $(CHECK_BAND_NETLIST) $(CHECK_TOP_NETLIST)
 	@mkdir -p $(CHECKS)/scan

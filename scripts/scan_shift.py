@@ -283,7 +283,7 @@ def trace_chain(level, port_bit, context=""):
         elif master.startswith(("DLL", "DHL")) and pin == "Q":
             elements.append(("latch", instance))
             net = level.pin_bit(instance, "D")
-        elif master.startswith("BUF") and pin == "Y":
+        elif master.startswith(("BUF", "HB")) and pin == "Y":
             net = level.pin_bit(instance, "A")
         elif master.startswith("INV") and pin == "Y":
             inverters += 1
@@ -354,7 +354,7 @@ def split_lengths(total, count):
 # SHIFT CONES
 # Only the cells that can reach a scan flop's SI, SE or CLK pin, a latch's D or CLK pin, a clock
 # gate's pins or a scan output are simulated. With scan_en high no D pin of a scan flop is
-# selected, so the datapath behind the D pins is left out, which makes the top's run about ten
+# selected, so the datapath behind the D pins is left out, which makes the top's run about five
 # times shorter. A flop whose SE does not follow scan_en then loads an unknown value.
 
 SHIFT_PINS = {"SDFH": ("SI", "SE", "CLK"), "DLL": ("D", "CLK"), "DHL": ("D", "CLK"), "ICG": ("ENA", "SE", "CLK")}
@@ -455,7 +455,7 @@ def write_pruned(level, kept, path):
 
 # SIMULATION
 
-def write_testbench(work, top, chains, cycles):
+def write_testbench(work, top, cycles):
     ports = top.module.ports
     width = len(top.module.port_bits("scan_in"))
     lines = ["`timescale 1ns/10ps", "module scan_shift_tb;", "  reg clk = 1'b0;", "  reg scan_en = 1'b1;",
@@ -630,7 +630,7 @@ def check_level(args, level_name, work, band_netlist, top_netlist, model_files, 
     else:
         simulated = [os.path.join(work, "shift_netlist.v")]
         cells = write_pruned(level, prune(level), simulated[0])
-    testbench = write_testbench(work, level, traced, cycles)
+    testbench = write_testbench(work, level, cycles)
     inputs, samples, compile_time, run_time = simulate(work, model_files + simulated + [testbench], cycles, width,
                                                        args.timeout)
 
