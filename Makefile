@@ -110,3 +110,5 @@ clean-band:
 clean-top:
 	rm -f $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.log
 include scripts/ci.mk
+include flow/backend.mk
+include scripts/checks.mk

@@ -31,15 +31,13 @@ ci-function-top:
 ci-function-band:
 	signoff run signoff/brc_band.toml --only lock,design,bench,coverage,mutants --out $(CI)/band_function
 
-band-global: $(BAND)/global.odb
+ci-band-place: band-place
 
-ci-band-place: band-global
-
-ci-band-early: band-global
-	signoff run signoff/brc_band.toml --early $(BAND)/global.odb --out $(CI)/band_early
+ci-band-early: band-place
+	signoff run signoff/brc_band.toml --early $(BAND)/placed.odb --out $(CI)/band_early
 
 ci-top-early: top-synth
 	signoff run signoff/brc_top.toml --early $(TOP)/synth.v --out $(CI)/top_early
 
-ci-floorplan: band-global
-	DESIGN=brc_band CHECK_INPUT=$(BAND)/global.odb $(OPENROAD) -log $(CI)/check_floorplan.log scripts/check_floorplan.tcl
+ci-floorplan: band-place
+	DESIGN=brc_band CHECK_INPUT=$(BAND)/placed.odb $(OPENROAD) -log $(CI)/check_floorplan.log scripts/check_floorplan.tcl

@@ -24,7 +24,7 @@ set band_spef [require_file BAND_SPEF]
 set sdc [require_file SDC]
 set budget_document [require_file BUDGETS]
 set parasitics $::env(PARASITICS)
-set copies {u_band0 R0 u_band1 R0 u_band2 MY u_band3 MY}
+set copies {u_band0 R0 u_band1 R0 u_band2 MY u_band3 MY}  ;# as the top floorplan places them
 
 # BUDGETS
 # Rows of the port table in the budget document: ports, direction, outside max and min, and the
