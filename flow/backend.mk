@@ -1,10 +1,18 @@
 # CLOCK TREE
-# Repair after the tree and on global routes sees both corners, with the bank's view in each.
+# The partition's repair after the tree and on global routes sees both corners, with the bank's
+# view in each. At the top, a session with both corners gives axi_clk the slow corner's latency up
+# to its divider at the fast corner too, which showed hold misses of 300 ps on paths into the AXI
+# registers, so the top repairs at the slow corner alone.
 CORNERS_REPAIR := slow fast
+CORNERS_REPAIR_TOP := slow
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 24
 export CTS_CLUSTER_DIAMETER := 15
+# At the top, the builder's delay for gated branches put 15 delay buffers (350 ps) ahead of the AXI
+# clock divider's gate, so there it balances no gated branch.
+export CTS_OPTIONS_BAND :=
+export CTS_OPTIONS_TOP := -no_insertion_delay
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 12
 export HOLD_BUFFER_PERCENT := 30
@@ -19,7 +27,7 @@ export ROUTE_ADJUSTMENT_TOP := M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 export ROUTE_SETUP_LIMIT := -60
 
 # FINISHING
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS := $(foreach vt,$(LIBRARY_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 BACKEND_SCRIPTS := flow/platform.tcl flow/constraints.tcl flow/reports.tcl $(CONSTRAINTS)
 
@@ -69,16 +77,16 @@ gds: band-gds top-gds
 $(TOP)/synth.v $(TOP)/floorplan.odb: $(BAND)/views.done
 
 $(TOP)/cts.odb: $(TOP)/placed.odb flow/cts.tcl flow/clock_pins.tcl $(BACKEND_SCRIPTS) $(BAND)/brc_band.lef
-	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/cts.log flow/cts.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR_TOP)" $(OPENROAD) -log $(TOP)/cts.log flow/cts.tcl
 
 $(TOP)/routed.odb: $(TOP)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
-	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/route.log flow/route.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR_TOP)" $(OPENROAD) -log $(TOP)/route.log flow/route.tcl
 
 $(TOP)/fill.odb: $(TOP)/routed.odb flow/fill.tcl flow/platform.tcl
 	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) $(OPENROAD) -log $(TOP)/fill.log flow/fill.tcl
 
 $(TOP)/final.odb: $(TOP)/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
-	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/final.log flow/final.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR_TOP)" $(OPENROAD) -log $(TOP)/final.log flow/final.tcl
 
 $(TOP)/final.gds: $(TOP)/final.odb $(BAND)/final.gds flow/gds.sh
 	flow/gds.sh brc_top $(TOP) $(BAND)/brc_band.lef $(BAND)/final.gds > $(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
@@ -86,7 +94,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(BAND)/final.gds flow/gds.sh
 # ECO
 # A scripted round on the finished database for the last violations. It reads that database's own
 # parasitics, and its result is finished again in a folder of its own.
-band-eco: $(BAND)/eco/final.odb
+band-eco: $(BAND)/eco/final.gds
 
 $(BAND)/eco/routed.odb: $(BAND)/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
 	@mkdir -p $(BAND)/eco
@@ -98,14 +106,20 @@ $(BAND)/eco/fill.odb: $(BAND)/eco/routed.odb flow/fill.tcl flow/platform.tcl
 $(BAND)/eco/final.odb: $(BAND)/eco/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
 	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/eco/final.log flow/final.tcl
 
-top-eco: $(TOP)/eco/final.odb
+top-eco: $(TOP)/eco/final.gds
 
 $(TOP)/eco/routed.odb: $(TOP)/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
 	@mkdir -p $(TOP)/eco
-	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/eco/eco.log flow/eco.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR_TOP)" $(OPENROAD) -log $(TOP)/eco/eco.log flow/eco.tcl
 
 $(TOP)/eco/fill.odb: $(TOP)/eco/routed.odb flow/fill.tcl flow/platform.tcl
 	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) $(OPENROAD) -log $(TOP)/eco/fill.log flow/fill.tcl
 
 $(TOP)/eco/final.odb: $(TOP)/eco/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
-	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(TOP)/eco/final.log flow/final.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND) CORNERS="$(CORNERS_REPAIR_TOP)" $(OPENROAD) -log $(TOP)/eco/final.log flow/final.tcl
+
+$(BAND)/eco/final.gds: $(BAND)/eco/final.odb flow/gds.sh
+	flow/gds.sh brc_band $(BAND)/eco > $(BAND)/eco/gds.log 2>&1 || { tail $(BAND)/eco/gds.log; exit 1; }
+
+$(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(BAND)/final.gds flow/gds.sh
+	flow/gds.sh brc_top $(TOP)/eco $(BAND)/brc_band.lef $(BAND)/final.gds > $(TOP)/eco/gds.log 2>&1 || { tail $(TOP)/eco/gds.log; exit 1; }

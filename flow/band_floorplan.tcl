@@ -30,7 +30,9 @@ set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $units}
 set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $units}]
 
 set margin $::env(BAND_MARGIN)
-set bank_gap 1.08
+# The pitch between banks is a multiple of 2.16 um, like their origins, so that the upper bank's pins
+# also sit on M4 tracks.
+set bank_gap [expr {ceil(($bank_height + 1.08) / 2.16) * 2.16 - $bank_height}]
 set core_area [expr {($cell_area + $bank_area) / $::env(BAND_UTILIZATION)}]
 set core_height [expr {max(sqrt($core_area), [llength $banks] * $bank_height + $bank_gap + 2 * $margin)}]
 set core_width [expr {$core_area / $core_height}]

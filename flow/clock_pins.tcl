@@ -93,10 +93,10 @@ proc pin_latency {name corner} {
   error "no clock arrival at $name"
 }
 
-# Each partition's clock pin gets a buffer of its own beside the pin, fed from the net of the ungated
-# tree that reaches it closest to, and not later than, the registers' mean arrival less the
-# partition's own insertion delay and the buffer's delay. The registers inside and outside the
-# partition are then clocked together.
+# Each partition's clock pin gets a buffer of its own beside the pin. The buffer is fed from a net of
+# the ungated tree that reaches its loads no later than the registers' mean arrival less the
+# partition's own insertion delay and the buffer's delay, the nearest such net in time and place.
+# The registers inside and outside the partition are then clocked together.
 proc attach_partition_clocks {block detached corner view buffer buffer_delay} {
   set insertion [partition_insertion $view]
   set mean [mean_clock_arrival clk $corner]
@@ -104,23 +104,30 @@ proc attach_partition_clocks {block detached corner view buffer buffer_delay} {
   puts [format "partition clocks: register mean %.1f ps, partition insertion %.1f ps, net target %.1f ps" \
     $mean $insertion $target]
   set master [[ord::get_db] findMaster $buffer]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach item $detached {
     lassign $item iterm root
+    lassign [$iterm getAvgXY] -> x y
     set best $root
-    set best_latency -1e9
+    set best_latency 0.0
+    set best_cost 1e18
     foreach net [ungated_tree_nets $root] {
       set load ""
+      set distance 1e18
       foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          set load "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
-          break
-        }
+        if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+        if {$load eq ""} { set load "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
+        lassign [$sink getAvgXY] -> sx sy
+        set distance [expr {min($distance, (abs($sx - $x) + abs($sy - $y)) / double($units))}]
       }
       if {$load eq ""} continue
       set latency [pin_latency $load $corner]
-      if {$latency <= $target && $latency > $best_latency} {
+      # A net far from the pin costs its wire, taken at 0.3 ps/um.
+      set cost [expr {$target - $latency + 0.3 * $distance}]
+      if {$latency <= $target && $cost < $best_cost} {
         set best $net
         set best_latency $latency
+        set best_cost $cost
       }
     }
     set partition [[$iterm getInst] getName]

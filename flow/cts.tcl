@@ -20,9 +20,11 @@ set_wire_rc -clock -layer M5
 set macro_clocks [detach_macro_clocks $block]
 
 # CLOCK TREE
+set level [expr {$design eq "brc_band" ? "BAND" : "TOP"}]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none \
+  {*}$::env(CTS_OPTIONS_$level)
 set_propagated_clock [all_clocks]
 
 # TIMING AFTER THE TREE

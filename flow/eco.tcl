@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 
-# The router keeps old wires of nets whose pins changed, so those are removed before rerouting.
+# Wires left on nets whose pins changed are removed, so that the router lays them out afresh.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

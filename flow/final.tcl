@@ -10,7 +10,13 @@ set directory [file dirname $::env(OUTPUT)]
 global_connect
 write_db $::env(OUTPUT)
 write_def $directory/final.def
-write_verilog -remove_cells [find_physical_only_masters] $directory/final.v
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $directory/final.v
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner gets the same SPEF.

@@ -100,6 +100,33 @@ the placed database, the partition's with its banks and the top's with its four 
      - not run
      - 8,132
      - port_buffers
+   * - brc_band 9
+     - clock tree
+     - -4.3
+     - -9.2
+     - +6.1
+     - not routed
+     - not run
+     - 8,300
+     - band_route_first
+   * - brc_band 9
+     - global route
+     - -31.8
+     - -686.3
+     - +12.1
+     - 0
+     - not run
+     - 8,304
+     - band_route_first
+   * - brc_band 9
+     - detailed route stopped (upper bank off the M4 grid)
+     -
+     -
+     -
+     - 0
+     - 87 to 98 (router)
+     -
+     - band_route_first
    * - brc_top 1
      - placed
      - -8.4
@@ -217,6 +244,96 @@ the placed database, the partition's with its banks and the top's with its four 
      - not run
      - 56,169
      - hb1_taps_11
+   * - brc_band 11
+     - placed
+     - +8.5
+     - 0.0
+     - +9.1
+     - not routed
+     - not run
+     - 6,911
+     - band_route_second
+   * - brc_band 11
+     - clock tree
+     - +8.6
+     - 0.0
+     - +11.5
+     - not routed
+     - not run
+     - 7,066
+     - band_route_second
+   * - brc_band 11
+     - global route
+     - -49.6
+     - -260.4
+     - +12.0
+     - 0
+     - not run
+     - 7,068
+     - band_route_second
+   * - brc_band 11
+     - final, extracted
+     - -20.5
+     - -35.5
+     - +7.9
+     - 0
+     - 0 (router)
+     - 7,068
+     - band_route_second
+   * - brc_band 11
+     - ECO, extracted
+     - +9.2
+     - 0.0
+     - +9.9
+     - 0
+     - 0 (router)
+     - 7,072
+     - band_eco_first
+   * - brc_top 11
+     - placed
+     - -9.3
+     - -64.2
+     - +19.8
+     - not routed
+     - not run
+     - 56,161
+     - top_cts_first
+   * - brc_top 11
+     - clock tree (slow corner only)
+     - -18.9
+     - -29.8
+     - +6.9 (slow)
+     - not routed
+     - not run
+     - 56,455
+     - top_cts_first
+   * - brc_top 11
+     - global route
+     - -33.9
+     - -717.2
+     - +12.0 (slow)
+     - 0
+     - not run
+     - 56,461
+     - top_cts_first
+   * - brc_top 11
+     - final, extracted
+     - -62.5
+     - -1,209.5
+     - +1.2 (slow)
+     - 0
+     - 3 (router)
+     - 56,461
+     - top_cts_first
+   * - brc_top 11
+     - ECO stopped in detailed route (DRT-1231)
+     - -45.7 (before routing)
+     -
+     -
+     -
+     -
+     -
+     - top_cts_first
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -226,6 +343,13 @@ Top runs 1 to 6 read partition outputs about 400 ps early (top_abstract_clock). 
 early sign-off run (lock, placement, exceptions, constrained, sdc) and check_floorplan at both
 levels. Run 9 puts a buffer at every port. Run 10 is the first at ``HB1_TAPS = 11`` (hb1_taps_11) and is
 the current state of the flow.
+
+From the clock tree on, both corners are in the session: WNS and TNS are at the slow corner and hold
+at the fast one. The clock tree rows use placement parasitics, the global route rows the router's
+estimate, and the final rows the extracted SPEF. DRC is the detailed router's own count. Partition
+run 11 repeats run 10 with the upper bank on the M4 grid and is the first to reach the final views.
+Top run 11 is placed on partition run 11's final views, and its session holds the slow corner alone
+from the clock tree on (top_cts_first), so its hold figures are at the slow corner.
 
 Other records: band_grid_ring (partition grid), top_m7_straps (top grid), axi_reference (AXI
 port delays against a generated clock) and check_bad_inputs (the project's own checks on inputs

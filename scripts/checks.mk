@@ -55,3 +55,15 @@ flat-timing-slow flat-timing-fast: flat-timing-%: $(CHECK_BAND_NETLIST) $(CHECK_
 	  SDC=constraints/brc_top_func.sdc BUDGETS=doc/budgets.rst PARASITICS="$(CHECK_PARASITICS)" CLOCKS=$(CHECK_CLOCKS) \
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1; \
 	  status=$$?; grep -v '^Warning' $(CHECKS)/flat/$*.log; exit $$status
+
+# SIGN-OFF
+# Every level from the checkout to GDS, each ECO included, then the command and the own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) band-eco
+	signoff run signoff/brc_band.toml -D layout=$(BAND)/eco --out build/signoff/brc_band
+	$(MAKE) top-eco
+	signoff run signoff/brc_top.toml -D layout=$(TOP)/eco --out build/signoff/brc_top
+	$(MAKE) scan-shift flat-timing check-floorplan
+	scripts/xcheck.sh build/xcheck
+	python3 model/check_images.py

@@ -1,10 +1,15 @@
 include = "signoff/brc_band.limits.toml"
 design = "designs/brc_band.json"
 
+# Build folders; an ECO's result is judged with -D layout=build/brc_band/eco.
+[vars]
+build = "build/brc_band"
+layout = "build/brc_band"
+
 [files]
-synth = "build/brc_band/synth.v"
-odb = "build/brc_band/final.odb"
-gds = "build/brc_band/final.gds"
+synth = "$build/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]

@@ -1,10 +1,16 @@
 include = "signoff/brc_top.limits.toml"
 design = "designs/brc_top.json"
 
+# Build folders of both levels; an ECO's result is judged with -D layout=build/brc_top/eco.
+[vars]
+band = "build/brc_band"
+build = "build/brc_top"
+layout = "build/brc_top"
+
 [files]
-synth = "build/brc_top/synth.v"
-odb = "build/brc_top/final.odb"
-gds = "build/brc_top/final.gds"
+synth = "$build/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -21,9 +27,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "brc_band"
-lef = "build/brc_band/brc_band.lef"
-gds = "build/brc_band/final.gds"
-lib = { slow = "build/brc_band/brc_band_slow.lib", typical = "build/brc_band/brc_band_typical.lib", fast = "build/brc_band/brc_band_fast.lib" }
+lef = "$band/brc_band.lef"
+gds = "$band/final.gds"
+lib = { slow = "$band/brc_band_slow.lib", typical = "$band/brc_band_typical.lib", fast = "$band/brc_band_fast.lib" }
 
 # SCAN
 [[inserted]]

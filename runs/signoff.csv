@@ -1,0 +1,17 @@
+name,figure,value
+brc_band,bench_cycles,26013
+brc_band,bench_loop_latency_cycles,553
+brc_band,bench_samples_per_cycle,8
+brc_band,bench_updates_per_block,1
+brc_band,cell_area_um2,6320.93
+brc_band,core_area_um2,12725.2
+brc_band,die_area_um2,13219.9
+brc_band,excepted_endpoints,0
+brc_band,exceptions,2
+brc_band,hold_slack_ns,0.009867
+brc_band,period_ns,0.8889
+brc_band,power_mw,41.55
+brc_band,setup_slack_ns,0.009479
+brc_band,synth_cells,42330
+brc_band,timed_endpoints,17394
+brc_band,wire_length_um,190567
