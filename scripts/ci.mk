@@ -36,8 +36,13 @@ ci-band-place: band-place
 ci-band-early: band-place
 	signoff run signoff/brc_band.toml --early $(BAND)/placed.odb --out $(CI)/band_early
 
-ci-top-early: top-synth
-	signoff run signoff/brc_top.toml --early $(TOP)/synth.v --out $(CI)/top_early
+# The top's synthesis here reads the placed partition's abstract, so that CI needs no routed partition.
+ci-top-early: band-abstract
+	@mkdir -p $(CI)/top_synth
+	DESIGN=brc_top PARTITION_VIEWS=$(BAND)/brc_band_slow.lib OUTPUT=$(CI)/top_synth/synth.v OUTPUT_DIR=$(CI)/top_synth \
+	  RTL_FILES="$(filter-out rtl/brc_band.sv,$(RTL_FILES))" \
+	  $(YOSYS) -c flow/synth.tcl -q -l $(CI)/top_synth/synth.log
+	signoff run signoff/brc_top.toml --early $(CI)/top_synth/synth.v --out $(CI)/top_early
 
 ci-floorplan: band-place
 	DESIGN=brc_band CHECK_INPUT=$(BAND)/placed.odb $(OPENROAD) -log $(CI)/check_floorplan.log scripts/check_floorplan.tcl
