@@ -351,6 +351,6 @@ run 11 repeats run 10 with the upper bank on the M4 grid and is the first to rea
 Top run 11 is placed on partition run 11's final views, and its session holds the slow corner alone
 from the clock tree on (top_cts_first), so its hold figures are at the slow corner.
 
-Other records: band_grid_ring (partition grid), top_m7_straps (top grid), axi_reference (AXI
+Other records: top_signoff_first (the top's first sign-off run of layout and timing checks), flat_checks_placed (scan shift and flat timing on run 10), band_grid_ring (partition grid), top_m7_straps (top grid), axi_reference (AXI
 port delays against a generated clock) and check_bad_inputs (the project's own checks on inputs
 that must fail).

@@ -47,3 +47,21 @@ reason = "each top chain passes from the spine's clock tree into a partition's t
 # POWER
 [power]
 workload = "case=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores the byte offset in address bits 1:0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter only their three-flop synchronizers"
