@@ -191,7 +191,7 @@ if {abs($period - $budget_period) > 0.05} {
 
 # Mean clock arrival at each copy's registers, the reference of the partition's port delays. With
 # ideal clocks it is zero. With a built tree it comes from the latencies that the SDC's own
-# helper measures for its port delays.
+# sourced script measures for its port delays.
 set reference {}
 foreach {copy orientation} $copies {
   dict set reference $copy 0.0
