@@ -28,3 +28,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0     # every bank taken as active
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 13220.0                      # 114.936 x 115.020 um, fixed at RTL freeze from 54% utilization

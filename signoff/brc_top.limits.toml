@@ -81,3 +81,8 @@ max = 560
 figure = "bench_updates_per_block"
 min = 1.0
 max = 1.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 61771.0                      # 255.672 x 241.602 um, fixed at RTL freeze
