@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, and again by a
-second reading of the plan. Each finding was worked through a concrete case. The table keeps
-the failing case, its severity, the fix that is now in the specification, and the test or run
-that covers it. Test runs are named as the testbench's plusargs (``+case=NAME`` or
-``+test=NAME``).
+The plan was reviewed against the requirements before design work started, again by a second
+reading of the plan, and once more after its band plan was revised. Each finding was worked
+through a concrete case. The table keeps the failing case, its severity, the fix that is now in
+the specification, and the test or run that covers it. Test runs are named as the testbench's
+plusargs (``+case=NAME`` or ``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -105,15 +105,14 @@ run on the design as it stood.
      - The band centres are 1.125 GHz apart, exactly one input sample rate, so neighbouring
        bands share no alias-free region. A 1.1 GHz input lies at +537.5 MHz in band 0 and at
        -587.5 MHz in band 1, where it aliases to +537.5 MHz. Both halfband chains pass it, and
-       band 1 places a spur at 2225 MHz. The model measures it at -4.6 dBc, and the bit-exact
-       RTL has the same spur.
+       band 1 places a spur at 2225 MHz. The model's overlap check measures it at -4.8 dBc, and
+       the bit-exact RTL has the same spur.
      - serious
-     - Open. The fix moves the band plan: band spacing below twice the first halfband's
-       passband edge, and a rotation of each band to its final centre after the third halfband,
-       which needs complex outputs from HB3 and eight rotations per cycle per band. That
-       changes the architecture and the partition's size, so it waits for its own review. The
-       image limit is stated for the central ±300 MHz of each band only.
-     - ``model/check_images.py``, overlap check, a listed miss
+     - The revised band plan. A stage's shift may be none, so the centres move to
+       ``(band + 1)*Fs/16``, 562.5 MHz apart (0.5625, 1.125, 1.6875 and 2.25 GHz). Neighbouring
+       passbands overlap by 37.5 MHz and cover 262.5 MHz to 2.55 GHz, and the image limit holds
+       over that span for inputs inside a stated mask. It was reviewed in turn (below).
+     - ``model/check_images.py``, the masked image sweep
    * - R2-2
      - An asynchronous clear in the reset synchronizers drove ordinary D inputs and the
        clock-gate enables straight from the pin, so a reset falling just before an edge could
@@ -146,3 +145,57 @@ run on the design as it stood.
        must match.
      - ``runs/axi_reference.rst`` (the case reproduced on a small netlist), sign-off timing
        after the clock tree
+
+Band plan revision
+------------------
+
+The revised band plan was reviewed against the requirements on the plan, before the RTL change.
+Each finding has a concrete case, and its fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - A 900 MHz tone reaches band 0 at +337.5 MHz, where HB1 rejects only 31.4 dB, so the
+       -44 dBc image limit holds only if band 0's input is at least 12.6 dB below band 1's.
+       Nothing stated what the front end must deliver outside each band's passband.
+     - serious
+     - The specification gives the input mask by offset from the band centre, states the image
+       limit for inputs inside it, and gives the mask at every ``HB1_TAPS`` to show how a
+       longer HB1 relaxes it.
+     - ``model/check_images.py``, the masked image sweep (tones across the covered span and at
+       both ends of every overlap), and one input outside the mask showing its image
+   * - R3-2
+     - Bands 1 to 3 move to 1.125, 1.6875 and 2.25 GHz, so the front end's LOs must move. The
+       covered span ends at 2.55 GHz instead of reaching toward 4.5 GHz, and a 3.0 GHz tone is
+       no longer covered. A shift of none is not the fixed quarter-rate shift of the
+       requirements.
+     - serious (interface)
+     - The specification and the integration notes state the departure and its reason, the LO
+       frequencies, the overlap widths and the span, for the chip team to confirm.
+     - A model run with each band at its new LO, tones at both ends of the span and one at
+       3.0 GHz, the last outside it
+   * - R3-3
+     - An eighth-rate rotation between HB2 and HB3 needs ``1/sqrt(2)`` on two lanes, about 1,500
+       to 2,000 cells per partition in a fixed outline, and at least six more fraction bits.
+     - minor
+     - ``brc_halfband`` gets a shift setting of none. Band 1 uses (none, ``-j``, ``+j``) and
+       band 3 (none, none, ``+j``). The overlap phase targets are derived again.
+     - The masked image sweep of R3-1, and a testbench case in which the loop aligns all four
+       bands from a large initial phase error
+   * - R3-4
+     - With the reference tones at ``(2k + 3)*Fs/32`` every band sees each tone at an odd
+       multiple of 64 bins of its 256-sample window, so one overlap's tone falls on the
+       frequency at which a neighbour measures another. With 40 dB of leakage this gives up to
+       0.57 degrees of phase error.
+     - minor
+     - The tones sit ``k + 1`` bins of 4.39453125 MHz above the overlap centres (848.14453125,
+       1415.0390625 and 1981.93359375 MHz), on different bins in every band.
+     - A model run with all three tones and 40 dB of leakage, its phase errors compared with
+       those of single-tone runs

@@ -158,8 +158,8 @@ The NCO rotates the sample by ``exp(+j*2*pi*PHI/2^32)``. With ``c = COS(n)`` and
 Halfband cascade
 ~~~~~~~~~~~~~~~~
 
-Three ``brc_halfband`` stages each interpolate by two and then shift by a quarter of their
-output rate. Stage ``k`` has ``L_k`` taps:
+Three ``brc_halfband`` stages each interpolate by two and then shift their output by a quarter
+of their output rate, up or down, or not at all. Stage ``k`` has ``L_k`` taps:
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,10 @@ output rate. Stage ``k`` has ``L_k`` taps:
 The even output is the filtered branch and the odd output the delayed centre tap. Both are
 produced when ``v(t)`` arrives. Samples before step 0 are zero.
 
-The quarter-rate shift multiplies output ``n`` by ``d^n``, where ``d`` is ``+j`` or ``-j``.
-The shift only swaps and negates, and ``sat_W`` keeps the result in range.
+The shift multiplies output ``n`` by ``d^n``, where ``d`` is ``+j`` or ``-j``. A shift of none
+passes the outputs unchanged. The shift only swaps and negates, and ``sat_W`` keeps the result
+in range. Each stage selects its shift from the static ``band_id`` with a multiplexer inside
+``brc_halfband``, so all four bands run through one pipeline with one latency.
 
 .. list-table::
    :header-rows: 1
@@ -207,35 +209,40 @@ The shift only swaps and negates, and ``sat_W`` keeps the result in range.
      - HB1 ``d``
      - HB2 ``d``
      - HB3 ``d``
-     - Band centre
+     - Band centre and LO
    * - 0
      - ``-j``
      - ``-j``
      - ``+j``
      - Fs/16 (0.5625 GHz)
    * - 1
+     - none
+     - ``-j``
+     - ``+j``
+     - 2Fs/16 (1.125 GHz)
+   * - 2
      - ``+j``
      - ``-j``
      - ``+j``
      - 3Fs/16 (1.6875 GHz)
-   * - 2
-     - ``-j``
-     - ``+j``
-     - ``+j``
-     - 5Fs/16 (2.8125 GHz)
    * - 3
+     - none
+     - none
      - ``+j``
-     - ``+j``
-     - ``+j``
-     - 7Fs/16 (3.9375 GHz)
+     - 4Fs/16 (2.25 GHz)
 
-Fs is 9 GS/s. The output index counts from step 0: HB1's outputs for step ``s`` are
-``n = 2s`` and ``2s + 1``, HB2's are ``n = 4s .. 4s + 3`` and HB3's ``n = 8s .. 8s + 7``.
-Because a block has an even number of steps, ``s mod 2`` equals the block cycle's parity, and
-only HB1's shift depends on it. HB2 and HB3 apply a fixed factor per output lane.
+Fs is 9 GS/s. Band ``k`` is centred at ``(k+1)*Fs/16``, the sum of its three shifts (for band
+1, 0 - 1.125 + 2.25 GHz). The block places a band's 0 Hz at its centre, so the front end's LO
+for each band must be at that centre. A small LO error is cancelled with ``cfg_nco_freq``.
 
-HB3 produces only the real part of each shifted output. With ``d = +j``, lane ``l`` of step
-``s`` (``n = 8s + l``) is:
+The output index counts from step 0: HB1's outputs for step ``s`` are ``n = 2s`` and
+``2s + 1``, HB2's are ``n = 4s .. 4s + 3`` and HB3's ``n = 8s .. 8s + 7``. Because a block has
+an even number of steps, ``s mod 2`` equals the block cycle's parity. HB1's factor depends on
+it in bands 0 and 2, where HB1 shifts by ``-j`` or ``+j``. In bands 1 and 3 HB1 applies no
+factor. HB2 applies a fixed factor per output lane in bands 0 to 2 and no factor in band 3.
+
+HB3 shifts by ``+j`` in every band and produces only the real part of each shifted output. In
+every band, lane ``l`` of step ``s`` (``n = 8s + l``) is:
 
 .. list-table::
    :header-rows: 1
@@ -257,30 +264,165 @@ imaginary parts alone.
 ``brc_band_output`` registers the eight 13-bit samples as ``out_data[103:0]`` (lane ``l`` in
 bits ``13*l + 12 .. 13*l``) with ``out_valid``, the valid bit of the step.
 
+Band plan
+~~~~~~~~~
+
+The band centres are 562.5 MHz apart, half a band's input rate, so the image-free passbands of
+neighbouring bands overlap and the four bands cover one span without gaps.
+
+A stage's shift is fixed per band, and it is either a quarter of the stage's output rate or
+none. This departs from a cascade in which every halfband adds a fixed quarter-rate shift. With
+a quarter-rate shift in every stage the centres fall at odd multiples of Fs/16, 1.125 GHz
+apart, which is exactly a band's input rate, and neighbouring bands share no image-free region.
+In the design review's case R2-1 a 1.1 GHz tone, which band 0 sees at +537.5 MHz and band 1
+aliased to the same offset, left a spur at 2225 MHz at -4.8 dBc (``model/check_images.py``,
+overlap check, on that band plan). Four bands of 1.125 GS/s with 600 MHz image-free each cannot
+cover more than 2.4 GHz without gaps, so spreading them further only leaves holes between them.
+
+Two other ways keep a quarter-rate shift in every stage and give the same centres and images:
+
+* a rotation of each band to its final centre after HB3, which needs a complex HB3 and eight
+  complex rotations per cycle
+* an eighth-rate rotation ahead of HB3, which needs ``1/sqrt(2)`` on two lanes, about 1,500 to
+  2,000 cells per partition by the design review's estimate, and six more fraction bits
+
+Either would grow the partition inside the outline fixed at RTL freeze. A shift of none adds no
+unit and leaves the pipeline, the latency and the loop timing as they were.
+
+A band whose HB1 shift is none (bands 1 and 3) enters HB2 at zero frequency instead of against
+the stage's passband edge, where HB2 and HB3 reject its images more easily. HB2 keeps
+``2*HB1_TAPS + 1`` taps and HB3 ``4*HB1_TAPS + 3``.
+
+Each band's image-free passband is its centre ±300 MHz, the passband for which the halfbands
+are designed. Neighbours overlap by 2 x 300 - 562.5 = 37.5 MHz around the overlap centres
+``(2k + 3)*Fs/32`` (843.75, 1406.25 and 1968.75 MHz), and the covered span runs from 262.5 MHz
+to 2550 MHz. A tone outside the span, such as one at 3.0 GHz, lies outside every band's
+passband, and the input mask below applies to it in every band.
+
+The coefficients of every length are designed for the same ±300 MHz, so a longer HB1 spends its
+extra taps on rejection, and the passband in which images stay below -44 dBc widens only a
+little. The figures below are derived from the coefficient tables in the Appendix, over all
+three stages and all four bands, and rounded down to 1 MHz. At 11 taps the -44 dBc edge is at
+302 MHz, and the specification keeps the design passband.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HB1_TAPS``
+     - Image-free passband
+     - Overlap
+     - Covered span
+   * - 11
+     - ±300 MHz
+     - 37.5 MHz
+     - 262.5 to 2550 MHz
+   * - 15
+     - ±316 MHz
+     - 69.5 MHz
+     - 246.5 to 2566 MHz
+   * - 19
+     - ±335 MHz
+     - 107.5 MHz
+     - 227.5 to 2585 MHz
+   * - 23
+     - ±353 MHz
+     - 143.5 MHz
+     - 209.5 to 2603 MHz
+
+``HB1_TAPS`` stays at 11, the length that the size rule set (see Size).
+
 Coefficients and image limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each halfband is a Kaiser-windowed ideal halfband, ``h[k] = 0.5 * sinc(k/2) * w[k]`` for
 ``k = -(L-1)/2 .. (L-1)/2``, with the window's beta chosen for the stage's length. The outer
 coefficients are ``G[i] = round(2 * h[2i - (L-1)/2] * 2^15)`` and the centre tap is exactly 1
-after the interpolation gain of two. Every stage places its transition band at its input's
-band edge with the same width in hertz: the band's passband is ±300 MHz around its centre, and
-each stage rejects the image of that passband.
+after the interpolation gain of two. Every stage centres its transition band on its input's
+band edge and makes it 525 MHz wide, the same in hertz at every stage, so its passband ends
+262.5 MHz short of that edge. The shifts ahead of a stage keep each band's ±300 MHz inside that
+passband (band 0 reaches its edge in every stage), and each stage rejects the image of that
+±300 MHz.
 
-**Image limit.** A tone anywhere within ±300 MHz of a band's centre leaves no image in the
-block's output above -44 dBc. The limit holds for every permitted ``HB1_TAPS``.
+**Input mask.** A band's input content beyond ±300 MHz from its centre lies in HB1's transition
+band and leaves an HB1 image that no later stage removes. The front end must hold such content
+below the tone by the figure in the table, where the tone's level is its level in the band
+whose passband holds it. The offset is counted from the band's centre on either side. Each
+figure is 44 dB less HB1's image rejection at that offset, rounded up to 0.1 dB. At 11 taps HB1
+rejects 31.4 dB at 337.5 MHz, 19.4 dB at 400 MHz and 12.5 dB at 450 MHz. The rejection falls
+steadily with the offset, so between two listed offsets the figure of the larger one applies.
+HB2 and HB3 leave smaller images of the same content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset from the band centre
+     - ``HB1_TAPS`` = 11
+     - 15
+     - 19
+     - 23
+   * - up to 300 MHz
+     - none
+     - none
+     - none
+     - none
+   * - 337.5 MHz
+     - 12.6 dB
+     - 7.7 dB
+     - 0.6 dB
+     - none
+   * - 400 MHz
+     - 24.6 dB
+     - 22.0 dB
+     - 18.4 dB
+     - 14.7 dB
+   * - 450 MHz
+     - 31.5 dB
+     - 29.9 dB
+     - 27.9 dB
+     - 25.8 dB
+   * - 500 MHz
+     - 37.4 dB
+     - 36.6 dB
+     - 35.5 dB
+     - 34.5 dB
+   * - 562.5 MHz
+     - 44.0 dB
+     - 44.0 dB
+     - 44.0 dB
+     - 44.0 dB
+   * - beyond 562.5 MHz
+     - 74 dB
+     - 74 dB
+     - 74 dB
+     - 74 dB
+
+Content beyond 562.5 MHz, half the band's sample rate, folds in the digitizer onto an offset
+inside the band, on the frequency where a neighbour's image at the mask lands, and the two add.
+The model holds the limit with such content 74 dB below the tone and misses it at 72 dB, so the
+mask asks for 74 dB there, and ``model/check_images.py`` runs at 80 dB.
+
+A 900 MHz tone, for example, reaches band 0 at +337.5 MHz, so band 0's input must hold it at
+least 12.6 dB below its level in band 1. The RTL's ``HB1_TAPS`` is 11, so the first column is
+the mask. A longer HB1 relaxes it as the other columns show, by several decibels near the
+passband and by less than 3 dB near the band edge. HB2 and HB3 grow with HB1 by the size rule.
+
+**Image limit.** For a tone anywhere in the covered span, overlaps included, with every band's
+input inside the mask, no image in the block's output is above -44 dBc. A tone within ±300 MHz
+of one band's centre with no input to the other bands is one such case. At 11 taps the model's
+sweep meets the limit with the mask as listed (worst -44.5 dBc). At 15 taps a neighbour's image
+at the mask adds to the band's own and the sweep reaches -43.7 dBc, so a longer HB1 needs 1 dB
+more attenuation in every row of its column, with which all four lengths meet the limit.
+
+Note that content at a mask offset can leave its HB1 image on the same frequency as the band
+that holds the tone leaves its own (1125 MHz from the tone), and the two images then add with
+the phase between the two bands' inputs. The limit is stated for the phase of one tone seen by
+both bands, which the loop sets at the reference tones and the model's front end keeps at every
+frequency. A front end whose band filters turn the phase of masked content against the
+neighbouring band needs a tighter mask.
 
 The coefficient tables, the betas and the computed image rejection of each length are
 generated by ``model/coefficients.py`` into ``rtl/brc_coeff_pkg.sv`` and listed in the
 Appendix.
-
-.. note::
-
-   The bands meet at multiples of 1.125 GHz, which is exactly each band's input sample rate,
-   so the bands do not overlap in their alias-free regions. A signal within 262.5 MHz of a
-   band edge is inside the transition of both neighbours and leaves an image. The -44 dBc
-   limit therefore covers only the central 600 MHz of each band. This is listed as an open
-   item in the design review.
 
 Capture and banks
 ~~~~~~~~~~~~~~~~~
@@ -328,10 +470,46 @@ otherwise hold their values between transfers.
 Because ``theta`` starts at the NCO's own phase, the correlation measures the band after the
 correction, and a change of ``phase_corr`` by ``D`` moves the measured angle by ``D``.
 
-The band centres are exactly one input sample rate apart, so a reference tone near the edge
-between bands ``k`` and ``k+1`` reaches both and is seen by both at the same frequency, aliased
-in the band whose range does not hold it. The upper tone word of band ``k`` and the lower tone
-word of band ``k+1`` are therefore equal when the NCO frequencies only cancel LO offsets.
+Reference tones
+~~~~~~~~~~~~~~~
+
+Overlap ``k``'s reference tone lies ``k + 1`` bins of 1.125 GHz / 256 = 4.39453125 MHz above the
+overlap centre ``(2k + 3)*Fs/32``, so it is a whole number of bins from both neighbouring
+centres. A tone word is the frequency at which the band sees the tone, relative to the band's
+centre, as a 32-bit word of the 1.125 GHz rate, so one bin is 2^24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overlap
+     - Tone
+     - ``cfg_tone_upper`` of band ``k``
+     - ``cfg_tone_lower`` of band ``k+1``
+   * - 0
+     - 848.14453125 MHz
+     - ``0x41000000`` (+65 bins, +285.64453125 MHz)
+     - ``0xC1000000`` (-63 bins, -276.85546875 MHz)
+   * - 1
+     - 1415.0390625 MHz
+     - ``0x42000000`` (+66 bins, +290.0390625 MHz)
+     - ``0xC2000000`` (-62 bins, -272.4609375 MHz)
+   * - 2
+     - 1981.93359375 MHz
+     - ``0x43000000`` (+67 bins, +294.43359375 MHz)
+     - ``0xC3000000`` (-61 bins, -268.06640625 MHz)
+
+The words do not depend on ``cfg_nco_freq``, because the correlator measures the band after the
+NCO has cancelled its LO error. The spine does not use the lower result of band 0 or the upper
+result of band 3.
+
+The band centres are multiples of 128 bins and the overlap centres odd multiples of 64 bins, so
+every band sees tone ``k`` on a bin that is ``k + 1`` modulo 64, in the band that holds it and
+in any band into which it leaks, aliased or not. The three tones therefore lie on three
+different bins of every band's window, and a tone on another bin adds nothing to the 256-sample
+correlation of the measured one. Tones on the overlap centres would lie at 64 or 192 bins in
+every band, so a leaking tone would fall on the bin at which a neighbour measures another
+(design review R3-4). Because each tone lies on a whole number of bins, its phase in the NCO's
+output is the same at the start of every window.
 
 Spine
 -----
@@ -389,10 +567,60 @@ read as signed 16-bit. The overlap is **qualified** when both tone counts are at
 ``LIMIT_COUNT`` and both magnitudes are at least ``LIMIT_MAG``. An unqualified overlap gets no
 update that block and its flag is set in ``STATUS``.
 
-The halfband cascade puts a phase step of half a turn between bands 0 and 1 and between bands 2
-and 3, and none between bands 1 and 2, for every ``HB1_TAPS``, because each stage's delay turns
-its quarter-rate shift into a fixed phase. Targets of ``0x8000``, ``0x0000`` and ``0x8000``
-remove these steps, so that the bands add in phase at the output.
+The targets remove the fixed phase steps that the halfband cascade puts between neighbouring
+bands, so that the bands add in phase at the output. Each stage's delay turns its shift into a
+fixed phase. Taking a stage's input sample ``t`` at its output position ``2t``, a stage of
+``L`` taps delays its output by ``D = (L - 1)/2`` of its output samples (the centre tap
+``w(2t+1) = v(t - M)`` with ``L = 4*M + 3``). Counted from the NCO's output, the delays up to
+the outputs of HB1, HB2 and HB3 are
+
+``N1 = D1``, ``N2 = 2*D1 + D2``, ``N3 = 4*D1 + 2*D2 + D3``
+
+samples of each stage's output rate (5, 21 and 65 at ``HB1_TAPS = 11``). A tone that leaves
+stage ``i`` as ``exp(j*2*pi*f*(n - N_i)/r)``, with ``r`` the stage's output rate, and is
+multiplied by ``d^n = exp(j*pi*g*n/2)`` (``g`` is +1 for ``+j``, -1 for ``-j`` and 0 for none)
+becomes
+
+``exp(j*2*pi*(f + g*r/4)*(n - N_i)/r) * exp(j*2*pi*g*N_i/4)``
+
+so each shift moves the tone by a quarter of the stage's rate and adds a fixed phase of
+``g*N_i/4`` turn. A tone of phase ``phi`` at step 0 in band ``k``'s NCO output, at output
+frequency ``F``, leaves HB3 as
+
+``Re(exp(j*2*pi*F*(n - N3)/Fs) * exp(j*phi) * exp(j*2*pi*P_k))``, with
+``P_k = (g1*N1 + g2*N2 + g3*N3)/4`` turn
+
+``N3`` is the same in every band, so the phase that depends on the tone's frequency is common
+to both bands of an overlap, and the targets hold for any tone frequency, the reference tones
+included. The two bands of overlap ``k`` add in phase when
+``phi_k + P_k = phi_(k+1) + P_(k+1)``. The correlator measures ``phi`` of each band in every
+block (see Reference tones), and the loop drives ``angle_k - angle_(k+1)`` to ``TARGET_k``, so
+
+``TARGET_k = P_(k+1) - P_k``
+
+With ``HB1_TAPS = 4*M + 3``, ``N2 = 8*M + 5`` and ``N3 = 24*M + 17`` are 1 modulo 4, so
+``N2/4`` and ``N3/4`` are a quarter turn, modulo a whole turn, at every length.
+``a = N1/4 = (HB1_TAPS - 1)/8`` turn is a quarter turn at 11 and 19 taps and three quarters at
+15 and 23. From the shift table, ``P_0 = -a``, ``P_1 = 0``, ``P_2 = a`` and ``P_3`` is a
+quarter turn, which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HB1_TAPS``
+     - ``TARGET0`` (``a``)
+     - ``TARGET1`` (``a``)
+     - ``TARGET2`` (quarter turn less ``a``)
+   * - 11, 19
+     - ``0x4000``
+     - ``0x4000``
+     - ``0x0000``
+   * - 15, 23
+     - ``0xC000``
+     - ``0xC000``
+     - ``0x8000``
+
+The RTL's length of 11 takes ``0x4000``, ``0x4000`` and ``0x0000``.
 
 Loop filter
 ~~~~~~~~~~~
@@ -647,21 +875,25 @@ clock tree) counted:
 Every length is above the estimate, so ``HB1_TAPS`` is set to 11, the length nearest to it, and
 the planned size is corrected to 42,400 cells per partition and 20,300 in the spine (about
 190,000 in the block). The halfbands take most of it, because every full adder of their
-carry-save trees maps to about three cells. At 11 taps the worst image is -45.0 dBc against the
--44 dBc limit.
+carry-save trees maps to about three cells. At 11 taps the worst image of any stage within
+±300 MHz is -45.2 dBc (``model/coefficients.py``) against the -44 dBc limit.
 
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen. A later change to the design is made as an ECO on the frozen design's routed
-database, so that ``make`` still rebuilds that database from the frozen RTL and scripts.
+The RTL was frozen at commit c4fe70c. The revised band plan (see Band plan) is an RTL change
+after freeze, made for the design review's case R2-1 and for the image check that failed on the
+frozen design. The freeze is declared again at the commit of that change, REFREEZE_COMMIT. A
+later change is made as an ECO only where it is asked for as one.
 
-The outline was fixed at freeze from the synthesized netlists. The partition's core holds its
-scan netlist (6,164 um2 of cells) and both banks (702 um2) at 54% utilization, inside a margin of
-1.08 um. The top's spine column is as wide as the spine's cells (3,116 um2) need at 50%
-utilization over the die's height, rounded up to the 0.192 um pin grid. The channel is the
-narrowest that the 0.192 um grid allows above 8 um, and a strip of rows along the north edge holds
-the band inputs' port buffers.
+The outline stays as it was fixed at freeze. The band plan revision adds a shift setting to
+``brc_halfband`` and no unit, so the partition's size changes by a few cells at most. The
+outline was fixed from the synthesized netlists. The partition's core holds its scan netlist
+(6,164 um2 of cells) and both banks (702 um2) at 54% utilization, inside a margin of 1.08 um.
+The top's spine column is as wide as the spine's cells (3,116 um2) need at 50% utilization over
+the die's height, rounded up to the 0.192 um pin grid. The channel is the narrowest that the
+0.192 um grid allows above 8 um, and a strip of rows along the north edge holds the band inputs'
+port buffers.
 
 .. list-table::
    :header-rows: 1

@@ -23,8 +23,10 @@ MASK32 = (1 << 32) - 1
 MASK24 = (1 << 24) - 1
 MASK16 = (1 << 16) - 1
 
-# HB1 d, HB2 d, HB3 d per band_id, +1 for +j and -1 for -j
-SHIFT_SIGNS = {0: (-1, -1, 1), 1: (1, -1, 1), 2: (-1, 1, 1), 3: (1, 1, 1)}
+# HB1 d, HB2 d, HB3 d per band_id, +1 for +j, -1 for -j and 0 for no shift
+SHIFT_SIGNS = {0: (-1, -1, 1), 1: (0, -1, 1), 2: (1, -1, 1), 3: (0, 0, 1)}
+SAMPLE_RATE_HZ = 1.125e9
+OUTPUT_RATE_HZ = 8 * SAMPLE_RATE_HZ
 
 # REGISTER MAP
 CTRL, STATUS, UPDATE_COUNT, UPDATE_CYCLE_REG = 0x00, 0x04, 0x08, 0x0C
@@ -32,6 +34,16 @@ GAIN, LIMIT_COUNT, LIMIT_MAG = 0x10, 0x14, 0x18
 TARGET = (0x20, 0x24, 0x28)
 ERROR = (0x30, 0x34, 0x38)
 CORR = (0x44, 0x48, 0x4C)
+
+
+def band_centre(band):
+    """Output frequency of a band's 0 Hz, which is also the band's LO."""
+    rate = 2 * SAMPLE_RATE_HZ
+    centre = 0.0
+    for sign in SHIFT_SIGNS[band]:
+        centre += sign * rate / 4
+        rate *= 2
+    return centre
 
 
 def nco_freq(band):
@@ -114,6 +126,8 @@ def nco_rotate(i, q, phase):
 # HALFBAND
 
 def quarter_shift(re, im, sign, start=0):
+    if sign == 0:
+        return re, im
     n = (np.arange(len(re)) + start) & 3
     if sign < 0:
         n = (-n) & 3
@@ -153,6 +167,23 @@ def coefficient_set(hb1_taps):
     if hb1_taps not in _COEFFICIENT_CACHE:
         _COEFFICIENT_CACHE[hb1_taps] = CoefficientSet(hb1_taps)
     return _COEFFICIENT_CACHE[hb1_taps]
+
+
+def cascade_delays(hb1_taps):
+    """Delay up to the output of each stage, in that stage's output samples."""
+    hb1, hb2, hb3 = ((length - 1) // 2 for length in coefficient_design.stage_lengths(hb1_taps))
+    return hb1, 2 * hb1 + hb2, 4 * hb1 + 2 * hb2 + hb3
+
+
+def cascade_phase(band_id, hb1_taps):
+    """Fixed phase in quarter turns that the shifts leave on a band's output."""
+    delays = cascade_delays(hb1_taps)
+    return sum(sign * delay for sign, delay in zip(SHIFT_SIGNS[band_id], delays)) % 4
+
+
+def overlap_targets(hb1_taps):
+    """TARGET_k values that cancel the cascade's phase step between bands k and k+1."""
+    return tuple(((cascade_phase(k + 1, hb1_taps) - cascade_phase(k, hb1_taps)) % 4) << 14 for k in range(3))
 
 
 def band_interpolate(u_re, u_im, band_id, coeffs):
@@ -285,8 +316,9 @@ def axi_edge_at_or_after(edge):
 class TopModel:
     """Bit-exact model of brc_top driven by the case format's stimulus and actions."""
 
-    def __init__(self, hb1_taps=15):
+    def __init__(self, hb1_taps=15, keep_bands=False):
         self.coeffs = coefficient_set(hb1_taps)
+        self.keep_bands = keep_bands
 
     # SCHEDULE
 
@@ -463,14 +495,19 @@ class TopModel:
                            "update_edge": update_edge})
 
         lanes = np.zeros((steps, 8), np.int64)
+        band_lanes = []
         for band in range(4):
             phase = (accumulator[band] + ((config[band][1] + correction[band]) << 16)) & MASK32
             u_re, u_im = nco_rotate(x_i[:, band], x_q[:, band], phase)
-            lanes += band_interpolate(u_re, u_im, band, self.coeffs)
+            contribution = band_interpolate(u_re, u_im, band, self.coeffs)
+            lanes += contribution
+            if self.keep_bands:
+                band_lanes.append(contribution)
         sum_data = saturate(lanes, 14)
         sum_valid = valid.all(axis=1) if steps else np.zeros(0, bool)
         self.epoch_results.append({"epoch": epoch, "steps": steps, "sum_data": sum_data,
-                                   "sum_valid": sum_valid, "blocks": blocks, "loop": loop})
+                                   "sum_valid": sum_valid, "blocks": blocks, "loop": loop,
+                                   "band_lanes": band_lanes})
         return status
 
     # REGISTER READS

@@ -27,7 +27,7 @@ def stage_rate(stage):
 
 
 def stage_centre(stage):
-    # Content entering stage k sits around rate/4 - 562.5 MHz after the earlier shifts
+    # Band 0 enters every stage farthest from its zero point, around rate/4 - 562.5 MHz
     return stage_rate(stage) / 4 - BAND_RATE_HZ / 2
 
 

@@ -14,25 +14,19 @@ from brc_model import (BLOCK, CTRL, CORR, ERROR, GAIN, LIMIT_COUNT, LIMIT_MAG, S
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
-SAMPLE_RATE = 1.125e9
-BIN_HZ = SAMPLE_RATE / 256
-EDGE_HZ = SAMPLE_RATE / 2
-ANALOG_TRANSITION_HZ = 120e6
+SAMPLE_RATE = model.SAMPLE_RATE_HZ
+BIN_HZ = SAMPLE_RATE / model.WINDOW
+SPACING_HZ = model.band_centre(1) - model.band_centre(0)
+PASSBAND_HZ = model.coefficient_design.PASSBAND_HZ
+CROSSOVER_HZ = SPACING_HZ - PASSBAND_HZ     # inner end of each overlap, seen from either band
 MAIN_RESET_CYCLES = 128
 AXI_RESET_CYCLES = 32
 AXI_SPACING = 6
 STEP0 = MAIN_RESET_CYCLES + 1 + model.LOAD_TO_STEP0     # stimulus line of step 0 after the first reset
 
-# Reference tone of each overlap, in window bins as seen by both of its bands. The bands'
-# centres are exactly one sample rate apart, so the band that does not hold the tone sees
-# it aliased to the same bin.
-REFERENCE_BINS = (122, -122, 118)
-REFERENCE_BAND = (0, 2, 2)      # band in whose own range the tone lies
-TARGETS_ALIGNED = (0x8000, 0x0000, 0x8000)
-
 
 def band_centre(band):
-    return (2 * band + 1) * EDGE_HZ
+    return model.band_centre(band)
 
 
 def bin_word(bins):
@@ -44,25 +38,37 @@ def degrees_to_phase(degrees):
 
 
 def reference_frequency(overlap):
-    return band_centre(REFERENCE_BAND[overlap]) + REFERENCE_BINS[overlap] * BIN_HZ
+    """Overlap centre plus overlap + 1 window bins, a whole number of bins from both band centres."""
+    return (2 * overlap + 3) * model.OUTPUT_RATE_HZ / 32 + (overlap + 1) * BIN_HZ
+
+
+def reference_bins(overlap, band):
+    bins = (reference_frequency(overlap) - band_centre(band)) / BIN_HZ
+    assert bins == round(bins), "reference tone off the window's bins"
+    return int(bins)
 
 
 def tone_words():
-    lower = [0, bin_word(REFERENCE_BINS[0]), bin_word(REFERENCE_BINS[1]), bin_word(REFERENCE_BINS[2])]
-    upper = [bin_word(REFERENCE_BINS[0]), bin_word(REFERENCE_BINS[1]), bin_word(REFERENCE_BINS[2]), 0]
+    lower = [0] + [bin_word(reference_bins(band - 1, band)) for band in range(1, 4)]
+    upper = [bin_word(reference_bins(band, band)) for band in range(3)] + [0]
     return lower, upper
 
 
 # ANALOG FRONT END
 
-def analog_gain(offset_hz):
-    """Band filter and I/Q low-pass seen at a baseband offset, raised-cosine across each band edge."""
-    distance = abs(offset_hz) - (EDGE_HZ - ANALOG_TRANSITION_HZ)
-    if distance <= 0:
-        return 1.0
-    if distance >= 2 * ANALOG_TRANSITION_HZ:
+def analog_gain(band, offset_hz):
+    """Band filter and I/Q low-pass of one band at a baseband offset."""
+    # Neighbours cross over with complementary raised-cosine edges across their overlap, so a tone
+    # there reaches the output at full amplitude once the loop has aligned the bands. Where the span
+    # ends the band keeps its whole passband. Nothing passes beyond the passband, far inside the
+    # input mask.
+    distance = abs(offset_hz)
+    neighbour = 0 <= band + (1 if offset_hz > 0 else -1) < 4
+    if distance > PASSBAND_HZ:
         return 0.0
-    return 0.5 * (1 + math.cos(math.pi * distance / (2 * ANALOG_TRANSITION_HZ)))
+    if distance <= CROSSOVER_HZ or not neighbour:
+        return 1.0
+    return 0.5 * (1 + math.cos(math.pi * (distance - CROSSOVER_HZ) / (PASSBAND_HZ - CROSSOVER_HZ)))
 
 
 class FrontEnd:
@@ -83,7 +89,7 @@ class FrontEnd:
             for frequency, amplitude, phase in self.tones:
                 for sign in (1, -1):
                     offset = sign * frequency - lo_hz
-                    gain = analog_gain(offset)
+                    gain = analog_gain(band, offset)
                     if gain > 0:
                         cycles_per_sample = offset / SAMPLE_RATE
                         angle = 2 * np.pi * np.mod(cycles_per_sample * n, 1.0) + sign * phase - self.lo_phase[band]
@@ -95,12 +101,12 @@ class FrontEnd:
         return out
 
 
-def reference_tones(amplitude=600, phases=(0.4, 1.9, -2.2)):
+def reference_tones(amplitude=1200, phases=(0.4, 1.9, -2.2)):
     return [(reference_frequency(k), amplitude, phases[k]) for k in range(3)]
 
 
 def traffic_tones():
-    return [(310e6, 250, 0.1), (1.52e9, 300, 2.0), (2.61e9, 220, -1.0), (3.71e9, 260, 0.7), (4.05e9, 180, 2.9)]
+    return [(310e6, 250, 0.1), (1.1e9, 300, 2.0), (1.62e9, 220, -1.0), (2.13e9, 260, 0.7), (2.45e9, 180, 2.9)]
 
 
 # CASE
@@ -116,6 +122,7 @@ class Case:
         self.model = None
         self.last_write = -100
         self.last_read = -100
+        self.alignment = []
 
     # AXI and resets
 
@@ -156,8 +163,8 @@ class Case:
 
     # Model
 
-    def run(self):
-        self.model = model.TopModel(self.hb1_taps)
+    def run(self, keep_bands=False):
+        self.model = model.TopModel(self.hb1_taps, keep_bands)
         self.model.run(self.stim, self.actions, self.cycles)
         for cycle, address, check in self.reads:
             value = self.model.stable_read(cycle, address, span=48) if check else 0
@@ -213,8 +220,8 @@ LIMIT_COUNT_TEST = 200
 LIMIT_MAG_TEST = 8192
 
 
-def loop_config(kp=KP_TEST, ki=KI_TEST, lo_offset_words=(0, 0, 0, 0), nco_phases=(0, 0, 0, 0),
-                targets=TARGETS_ALIGNED):
+def loop_config(hb1_taps, kp=KP_TEST, ki=KI_TEST, lo_offset_words=(0, 0, 0, 0), nco_phases=(0, 0, 0, 0)):
+    targets = model.overlap_targets(hb1_taps)
     lower, upper = tone_words()
     config = {GAIN: (ki << 16) | kp, LIMIT_COUNT: LIMIT_COUNT_TEST, LIMIT_MAG: LIMIT_MAG_TEST}
     for k in range(3):
@@ -259,7 +266,7 @@ def case_workload(hb1_taps):
                      lo_offset_words=offsets, noise=1.5, seed=11)
     case.stim = front.samples(case.cycles)
     start(case)
-    case.configure(49, loop_config(lo_offset_words=offsets, nco_phases=(0, 0, 0, 0x1000)))
+    case.configure(49, loop_config(hb1_taps, lo_offset_words=offsets, nco_phases=(0, 0, 0, 0x1000)))
     for block in range(1, blocks):
         case.read_status(block_cycle(block, 900))
     case.read(block_cycle(blocks - 1, 1000), GAIN)
@@ -278,7 +285,7 @@ def case_reset_main(hb1_taps):
                      noise=1.5, seed=12)
     case.stim = front.samples(case.cycles)
     start(case)
-    case.configure(49, loop_config())
+    case.configure(49, loop_config(hb1_taps))
     case.read_status(block_cycle(1, 900))
     # A commit left pending over the main reset loads at the first load point after it
     case.write(block_cycle(1, 1500), nco_phase(1), degrees_to_phase(10))
@@ -306,7 +313,7 @@ def case_reset_axi(hb1_taps):
                      lo_offset_words=offsets, noise=1.5, seed=13)
     case.stim = front.samples(case.cycles)
     start(case)
-    case.configure(49, loop_config(lo_offset_words=offsets, nco_phases=(0x0800, 0, 0x2000, 0)))
+    case.configure(49, loop_config(hb1_taps, lo_offset_words=offsets, nco_phases=(0x0800, 0, 0x2000, 0)))
     case.read_status(block_cycle(1, 900))
     case.write(block_cycle(1, 1900), TARGET[1], 0x1234)
     case.write(reset_at - 2, GAIN, 0x12345678)
@@ -327,7 +334,7 @@ def case_reset_axi(hb1_taps):
 def case_reset_both(hb1_taps):
     case = Case("reset_both", 0, hb1_taps)
     start(case)
-    case.configure(49, loop_config())
+    case.configure(49, loop_config(hb1_taps))
     case.read_status(block_cycle(1, 900))
 
     # Odd start, so rst_n rises after an axi_clk edge
@@ -337,7 +344,7 @@ def case_reset_both(hb1_taps):
     step0_first = first + MAIN_RESET_CYCLES + 1 + model.LOAD_TO_STEP0
     case.read(first + AXI_RESET_CYCLES, GAIN)
     case.read(first + MAIN_RESET_CYCLES, UPDATE_COUNT)
-    case.configure(first + MAIN_RESET_CYCLES + 20, loop_config(kp=8192, ki=16384))
+    case.configure(first + MAIN_RESET_CYCLES + 20, loop_config(hb1_taps, kp=8192, ki=16384))
 
     # Even start, so rst_n rises on the other parity
     second = block_cycle(0, 2500, step0_first) & ~1
@@ -472,7 +479,7 @@ def case_drops(hb1_taps):
         begin = block_cycle(1, first)
         case.stim[begin:begin + count, 1, 0] = 0
     start(case)
-    case.configure(49, loop_config())
+    case.configure(49, loop_config(hb1_taps))
     case.read_status(block_cycle(1, 900))
     case.read_status(block_cycle(2, 900))
     case.run()
@@ -489,7 +496,7 @@ def case_commit(hb1_taps):
                      lo_offset_words=offsets, noise=1.5, seed=17)
     case.stim = front.samples(case.cycles)
     start(case)
-    case.configure(49, loop_config(lo_offset_words=offsets), commit=False)
+    case.configure(49, loop_config(hb1_taps, lo_offset_words=offsets), commit=False)
 
     # Gain written back to back from the first CORDIC result to phase_load, not yet committed
     cycle = block_cycle(0, 538)
@@ -555,7 +562,7 @@ def case_missing(hb1_taps):
             case.stim[window + 40:window + 40 + 256 - count, band, 0] = 0
 
     start(case)
-    case.configure(49, loop_config())
+    case.configure(49, loop_config(hb1_taps))
     for block in range(1, 5):
         case.read_status(block_cycle(block, 900))
     case.run()
@@ -569,21 +576,55 @@ def case_missing(hb1_taps):
     return case
 
 
+# Output phase of each band against band 0 before any correction, in degrees. The overlaps start
+# from errors of 150, 70 and -125 degrees, and band 0's own LO phase is far off too.
+MISALIGNMENT = (0, -150, 140, -95)
+BAND0_LO_PHASE = 130
+
+
+def converge_lo_phases(hb1_taps):
+    # Neighbouring LOs are half the sample rate apart, so their phases at step 0 also differ by
+    # half a turn for every stimulus line before it.
+    return tuple((BAND0_LO_PHASE + 90 * (model.cascade_phase(band, hb1_taps) - model.cascade_phase(0, hb1_taps))
+                  - 180 * band * STEP0 - MISALIGNMENT[band]) % 360 for band in range(4))
+
+
+def output_phases(case, first, last, frequency):
+    """Phase of each band's own output at a frequency over steps first to last of epoch 0."""
+    n = np.arange(8 * first, 8 * last)
+    window = np.hanning(len(n))
+    reference = np.exp(-2j * np.pi * np.mod(frequency / model.OUTPUT_RATE_HZ * n, 1.0)) * window
+    return [math.degrees(np.angle(np.sum(lanes[first:last].reshape(-1) * reference)))
+            for lanes in case.model.epoch_results[0]["band_lanes"]]
+
+
 def case_converge(hb1_taps):
     blocks = 5
     case = Case("converge", block_cycle(blocks - 1, 1100) + model.OUTPUT_MARGIN, hb1_taps)
-    front = FrontEnd(reference_tones() + traffic_tones()[:2], lo_phase_deg=(0, 150 + 180, 180, 120 + 360),
+    front = FrontEnd(reference_tones() + traffic_tones()[:2], lo_phase_deg=converge_lo_phases(hb1_taps),
                      noise=1.5, seed=19)
     case.stim = front.samples(case.cycles)
     start(case)
-    case.configure(49, loop_config())
+    case.configure(49, loop_config(hb1_taps))
     for block in range(1, blocks):
         case.read_status(block_cycle(block, 900))
-    case.run()
+    case.run(keep_bands=True)
     first = [phase_degrees(e & 0xFFFF) for e in case.blocks()[1]["errors"]]
     last = [phase_degrees(e & 0xFFFF) for e in case.blocks()[-1]["errors"]]
-    check(max(abs(e) for e in first) > 140, f"initial error too small: {first}")
+    check(min(abs(e) for e in first) > 60 and max(abs(e) for e in first) > 140, f"initial errors too small: {first}")
     check(max(abs(e) for e in last) < 2.0, f"loop has not converged: {last}")
+
+    # The bands' own outputs at each reference tone must agree once the targets are met
+    settle = 64
+    for name, block in (("before", 0), ("after", blocks - 2)):
+        begin = BLOCK * block + (model.PHASE_LOAD_CYCLE + settle if block else settle)
+        end = BLOCK * (block + 1) + model.PHASE_LOAD_CYCLE
+        for overlap in range(3):
+            phases = output_phases(case, begin, end, reference_frequency(overlap))
+            step = (phases[overlap] - phases[overlap + 1] + 180) % 360 - 180
+            case.alignment.append((name, overlap, step))
+            if name == "after":
+                check(abs(step) < 2.0, f"bands {overlap} and {overlap + 1} differ by {step:.2f} degrees at the output")
     return case
 
 
@@ -615,6 +656,9 @@ def main():
                 errors.append("/".join(f"{phase_degrees(e & 0xFFFF):.1f}" for e in block["errors"]))
         print(f"{name:10s} cycles={case.cycles:6d} expect={lines:6d} actions={len(case.actions):4d} "
               f"errors(deg)={' '.join(errors)}")
+        for when, overlap, step in case.alignment:
+            print(f"{'':10s} output phase of band {overlap} less band {overlap + 1} at its reference tone, "
+                  f"{when} the loop: {step:+.2f} deg")
     return 0
 
 

@@ -89,7 +89,7 @@ def test_halfband_tones(coeffs):
             spectrum = np.abs(np.fft.rfft(lanes * window)) / (window.sum() / 2)
             frequency = np.fft.rfftfreq(len(lanes), 1 / 9000.0)
             peak = np.argmax(spectrum)
-            expected = (2 * band + 1) * 562.5 + offset_mhz
+            expected = model.band_centre(band) / 1e6 + offset_mhz
             worst_place = max(worst_place, abs(frequency[peak] - expected))
             worst_gain = max(worst_gain, abs(20 * math.log10(spectrum[peak] / 1500)))
     record(f"halfband cascade placement, HB1_TAPS={coeffs.hb1_taps}", worst_place < 5 and worst_gain < 0.5,
@@ -124,6 +124,37 @@ def test_package_matches(coeffs):
            else "rtl/brc_coeff_pkg.sv differs from the model's coefficients")
 
 
+def test_overlap_targets(hb1_taps):
+    """A tone seen by both bands of an overlap: correlator angles against the phases at the output."""
+    steps = 2048
+    settle = 512
+    s = np.arange(steps)
+    n = np.arange(8 * settle, 8 * steps)
+    coeffs = model.coefficient_set(hb1_taps)
+    worst = 0.0
+    for overlap, target in enumerate(model.overlap_targets(hb1_taps)):
+        frequency = (2 * overlap + 3) * model.OUTPUT_RATE_HZ / 32 + (overlap + 1) * model.SAMPLE_RATE_HZ / 256
+        angles = []
+        outputs = []
+        for band in (overlap, overlap + 1):
+            offset = (frequency - model.band_centre(band)) / model.SAMPLE_RATE_HZ
+            tone = 1500 * np.exp(1j * (2 * np.pi * np.mod(offset * s, 1.0) + 0.7))
+            i = np.floor(tone.real + 0.5).astype(np.int64)
+            q = np.floor(tone.imag + 0.5).astype(np.int64)
+            word = int(round(offset * 2 ** 32)) & model.MASK32
+            re, im, _ = model.correlate(i[:256], q[:256], np.ones(256, bool), 0, 0, word)
+            angles.append(model.cordic(re, im)[0])
+            lanes = model.band_interpolate(i, q, band, coeffs).reshape(-1)[8 * settle:]
+            reference = np.exp(-2j * np.pi * np.mod(frequency / model.OUTPUT_RATE_HZ * n, 1.0))
+            outputs.append(np.angle(np.sum(lanes * reference)) * 65536 / (2 * math.pi))
+        # The target that leaves both bands in phase at the output once the loop has met it
+        measured = (angles[0] - angles[1]) - (outputs[0] - outputs[1])
+        worst = max(worst, abs((measured - target + 32768) % 65536 - 32768) * 360 / 65536)
+    targets = ", ".join(f"0x{target:04X}" for target in model.overlap_targets(hb1_taps))
+    record(f"overlap targets, HB1_TAPS={hb1_taps}", worst < 0.1,
+           f"targets {targets} within {worst:.3f} degrees of the phase steps measured at the output")
+
+
 # CORRELATOR AND CORDIC
 
 def test_cordic():
@@ -150,7 +181,7 @@ def test_cordic():
 def test_correlator():
     worst = 0.0
     c = np.arange(model.WINDOW)
-    for bins, phase_deg, start in ((122, 40.0, 0), (-122, -150.0, 0x40000000), (118, 170.0, 0x9ABCDEF0)):
+    for bins, phase_deg, start in ((65, 40.0, 0), (-63, -150.0, 0x40000000), (67, 170.0, 0x9ABCDEF0)):
         frequency = 0x01234567
         tone = 1500 * np.exp(1j * (2 * np.pi * bins * c / 256 - 2 * np.pi * frequency * c / 2 ** 32
                                    + math.radians(phase_deg)))
@@ -219,6 +250,7 @@ def main():
             coeffs.stages[0][1] += 100
         test_halfband_impulse(coeffs)
         test_package_matches(coeffs)
+        test_overlap_targets(hb1_taps)
     test_halfband_tones(model.coefficient_set(model.HB1_TAPS))
     test_case_files()
     passed = sum(RESULTS)

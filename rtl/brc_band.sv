@@ -106,6 +106,7 @@ module brc_band #(
     );
 
     // HALFBANDS
+    // Bands 0 to 3 shift by (-j, -j, +j), (none, -j, +j), (+j, -j, +j) and (none, none, +j).
     logic [1:0][1:0][13:0] hb1_data;
     logic                  hb1_valid;
     logic [3:0][1:0][13:0] hb2_data;
@@ -117,42 +118,45 @@ module brc_band #(
         .HB1_TAPS (HB1_TAPS),
         .STAGE    (1)
     ) u_hb1 (
-        .clk       (clk),
-        .reset     (reset),
-        .shift_up  (band[0]),
-        .in_valid  (rotated_valid),
-        .in_odd    (rotated_odd),
-        .in_data   ({rotated_im, rotated_re}),
-        .out_valid (hb1_valid),
-        .out_data  (hb1_data)
+        .clk        (clk),
+        .reset      (reset),
+        .shift_up   (band[1]),
+        .shift_none (band[0]),
+        .in_valid   (rotated_valid),
+        .in_odd     (rotated_odd),
+        .in_data    ({rotated_im, rotated_re}),
+        .out_valid  (hb1_valid),
+        .out_data   (hb1_data)
     );
 
     brc_halfband #(
         .HB1_TAPS (HB1_TAPS),
         .STAGE    (2)
     ) u_hb2 (
-        .clk       (clk),
-        .reset     (reset),
-        .shift_up  (band[1]),
-        .in_valid  (hb1_valid),
-        .in_odd    (1'b0),
-        .in_data   (hb1_data),
-        .out_valid (hb2_valid),
-        .out_data  (hb2_data)
+        .clk        (clk),
+        .reset      (reset),
+        .shift_up   (1'b0),
+        .shift_none (&band),
+        .in_valid   (hb1_valid),
+        .in_odd     (1'b0),
+        .in_data    (hb1_data),
+        .out_valid  (hb2_valid),
+        .out_data   (hb2_data)
     );
 
     brc_halfband #(
         .HB1_TAPS (HB1_TAPS),
         .STAGE    (3)
     ) u_hb3 (
-        .clk       (clk),
-        .reset     (reset),
-        .shift_up  (1'b1),
-        .in_valid  (hb2_valid),
-        .in_odd    (1'b0),
-        .in_data   (hb2_data),
-        .out_valid (hb3_valid),
-        .out_data  (hb3_data)
+        .clk        (clk),
+        .reset      (reset),
+        .shift_up   (1'b1),
+        .shift_none (1'b0),
+        .in_valid   (hb2_valid),
+        .in_odd     (1'b0),
+        .in_data    (hb2_data),
+        .out_valid  (hb3_valid),
+        .out_data   (hb3_data)
     );
 
     // OUTPUT

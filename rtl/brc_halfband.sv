@@ -1,4 +1,4 @@
-// Halfband interpolator by two with the quarter-rate shift of its stage.
+// Halfband interpolator by two with an optional quarter-rate shift.
 module brc_halfband
     import brc_coeff_pkg::*;
 #(
@@ -11,10 +11,11 @@ module brc_halfband
 ) (
     input  logic                                           clk,
     input  logic                                           reset,
-    input  logic                                           shift_up,  // d is +j, else -j
+    input  logic                                           shift_up,    // d is +j, else -j
+    input  logic                                           shift_none,  // no shift, HB1 and HB2 only
     input  logic                                           in_valid,
-    input  logic                                           in_odd,    // odd step
-    input  logic [LANES-1:0][1:0][IN_WIDTH-1:0]            in_data,   // lane, real and imaginary
+    input  logic                                           in_odd,      // odd step
+    input  logic [LANES-1:0][1:0][IN_WIDTH-1:0]            in_data,     // lane, real and imaginary
     output logic                                           out_valid,
     output logic [2*LANES-1:0][OUT_PARTS-1:0][OUT_WIDTH-1:0] out_data
 );
@@ -168,9 +169,9 @@ module brc_halfband
 
     // FILTERED BRANCHES
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        // The shift negates the filtered output of an odd lane in HB2 and HB3, and its rows take
-        // the negated coefficients instead.
-        localparam bit NEGATE = STAGE != 1 && lane % 2 == 1;
+        // The fixed shift of HB3 negates the filtered output of an odd lane, and its rows take the
+        // negated coefficients instead.
+        localparam bit NEGATE = STAGE == 3 && lane % 2 == 1;
 
         logic [FILTER_PARTS-1:0][ROUNDED_WIDTH-1:0] rounded;
 
@@ -285,22 +286,31 @@ module brc_halfband
         logic negate_filtered;
         logic centre_times_j;  // else times -j
 
-        // Output n is multiplied by d^n. For the filtered output of HB1, n = 2s gives (-1)^s, and a
-        // centre tap, with odd n, is turned by j where bit 1 of n differs from the sign of d.
-        assign negate_filtered = STAGE == 1 && odd_pipe[3];
+        // Output n is multiplied by d^n, or passes unchanged with no shift. The filtered output,
+        // with even n, is negated where bit 1 of n is set (in HB3 by its rows), and a centre tap,
+        // with odd n, is turned by j where bit 1 of n differs from the sign of d.
+        assign negate_filtered = !shift_none && (STAGE == 1 ? odd_pipe[3] : STAGE == 2 && lane % 2 == 1);
         assign centre_times_j = (STAGE == 1 ? odd_pipe[3] : lane % 2 == 1) ^ (STAGE == 3 || shift_up);
 
         for (genvar part = 0; part < OUT_PARTS; part++) begin : g_part
             logic signed [CLAMP_WIDTH-1:0] filtered;
             logic signed [CLAMP_WIDTH-1:0] across;
+            logic signed [CLAMP_WIDTH-1:0] turned;
             logic signed [CLAMP_WIDTH-1:0] centre;
             logic [OUT_WIDTH-1:0]          clamped;
 
             // The centre tap turns by j or -j, which crosses the real and imaginary parts.
             assign filtered = CLAMP_WIDTH'($signed(g_lane[lane].rounded[part]));
             assign across = CLAMP_WIDTH'($signed(g_line[1-part].taps[TAP]));
-            assign centre = (centre_times_j ^ (part == 1)) ? -across : across;
+            assign turned = (centre_times_j ^ (part == 1)) ? -across : across;
             assign clamped = saturate(filtered);
+
+            // HB3 always shifts, and its delay line keeps no real centre tap.
+            if (STAGE == 3) begin : g_turned
+                assign centre = turned;
+            end else begin : g_select
+                assign centre = shift_none ? CLAMP_WIDTH'($signed(g_line[part].taps[TAP])) : turned;
+            end
 
             assign out_data[2*lane][part] = negate_filtered ? -clamped : clamped;
             assign out_data[2*lane+1][part] = saturate(centre);
