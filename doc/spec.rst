@@ -883,11 +883,13 @@ RTL freeze and outline
 
 The RTL was frozen at commit c4fe70c. The revised band plan (see Band plan) is an RTL change
 after freeze, made for the design review's case R2-1 and for the image check that failed on the
-frozen design. The freeze is declared again at the commit of that change, REFREEZE_COMMIT. A
-later change is made as an ECO only where it is asked for as one.
+frozen design. The freeze is declared again at the commit of that change, 69fb7af. A later
+change is made as an ECO only where it is asked for as one.
 
 The outline stays as it was fixed at freeze. The band plan revision adds a shift setting to
-``brc_halfband`` and no unit, so the partition's size changes by a few cells at most. The
+``brc_halfband`` and no unit. The synthesized partition went from 42,330 to 42,741 cells, most
+of it a different mapping of unchanged logic, and its scan netlist and banks (6,203 and 702 um2)
+fill 54.3% of the fixed core (partition run 13, floorplan). The
 outline was fixed from the synthesized netlists. The partition's core holds its scan netlist
 (6,164 um2 of cells) and both banks (702 um2) at 54% utilization, inside a margin of 1.08 um.
 The top's spine column is as wide as the spine's cells (3,116 um2) need at 50% utilization over

@@ -7,9 +7,9 @@ apply_dont_use
 source flow/scan_swap.tcl
 
 # OUTLINE
-# The core holds the scan netlist and both banks at the partition's utilization. Its height is at least
-# the bank stack, and its width makes the die edge sit half an M5 pitch off the track grid, so that the
-# north pins stay on track in the mirrored copies.
+# The die is the outline fixed at freeze. Its height holds the bank stack, and its width puts the die
+# edge half an M5 pitch off the track grid, so that the north pins stay on track in the mirrored
+# copies.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,13 +33,13 @@ set margin $::env(BAND_MARGIN)
 # The pitch between banks is a multiple of 2.16 um, like their origins, so that the upper bank's pins
 # also sit on M4 tracks.
 set bank_gap [expr {ceil(($bank_height + 1.08) / 2.16) * 2.16 - $bank_height}]
-set core_area [expr {($cell_area + $bank_area) / $::env(BAND_UTILIZATION)}]
-set core_height [expr {max(sqrt($core_area), [llength $banks] * $bank_height + $bank_gap + 2 * $margin)}]
-set core_width [expr {$core_area / $core_height}]
-set die_height [expr {ceil(($core_height + 2 * $margin) / 0.54) * 0.54}]
-set die_width [expr {ceil(($core_width + 2 * $margin - 0.024) / 0.048) * 0.048 + 0.024}]
-puts [format "outline: cells %.1f um2, banks %.1f um2, utilization %.2f -> die %.3f x %.3f um" \
-  $cell_area $bank_area $::env(BAND_UTILIZATION) $die_width $die_height]
+lassign $::env(BAND_DIE) die_width die_height
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "outline: die %.3f x %.3f um, cells %.1f um2, banks %.1f um2, utilization %.3f" \
+  $die_width $die_height $cell_area $bank_area [expr {($cell_area + $bank_area) / $core_area}]]
+if {[llength $banks] * $bank_height + $bank_gap + 2 * $margin > $die_height} {
+  error "the bank stack does not fit the outline"
+}
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -19,7 +19,11 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7
 export SLVT_SHARE_MAX := 0.28
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze from the synthesized netlists at the partition's 54% and the
+# spine's 50% utilization. The floorplans take these figures and report the utilization they give.
+export BAND_DIE := 114.936 115.020
 export BAND_UTILIZATION := 0.54
+export SPINE_WIDTH := 25.800
 export BAND_MARGIN := 1.08
 export BANK_HALO := 1.62
 export PIN_PITCH := 0.192
@@ -27,7 +31,6 @@ export CHANNEL_WIDTH := 8.0
 # Rows above the north row for the band inputs' port buffers: the rows' halo, four rows and the
 # core margin, and one row more since the rows' grid need not meet the partitions' edge.
 export PORT_STRIP := 3.51
-export SPINE_UTILIZATION := 0.50
 export SIGNAL_LAYERS_BAND := M2-M5
 export CLOCK_LAYERS_BAND := M4-M5
 export SIGNAL_LAYERS_TOP := M2-M7

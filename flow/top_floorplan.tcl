@@ -8,7 +8,7 @@ source flow/scan_swap.tcl
 
 # OUTLINE
 # Two partitions a column with a channel between the rows, and the spine column between the columns.
-# The spine is as wide as its own cells need at its utilization. The upper row and the east column
+# The spine's width is the outline's, fixed at freeze. The upper row and the east column
 # start on a multiple of 0.192 um, which keeps the partitions' M4 and M5 pins on the top's tracks in
 # either orientation.
 set block [ord::get_db_block]
@@ -31,12 +31,11 @@ set band_height [expr {double([$band_master getHeight]) / $units}]
 set grid 0.192
 set upper_row [expr {ceil(($band_height + $::env(CHANNEL_WIDTH)) / $grid) * $grid}]
 set die_height [expr {$upper_row + $band_height + $::env(PORT_STRIP)}]
-set spine_width [expr {$spine_area / $::env(SPINE_UTILIZATION) / $die_height}]
-set east_column [expr {ceil(($band_width + $spine_width) / $grid) * $grid}]
+set east_column [expr {ceil(($band_width + $::env(SPINE_WIDTH)) / $grid) * $grid}]
 set die_width [expr {$east_column + $band_width}]
-puts [format "outline: spine cells %.1f um2 at %.2f -> spine %.3f um, channel %.3f um, port strip %.3f um, die %.3f x %.3f um" \
-  $spine_area $::env(SPINE_UTILIZATION) [expr {$east_column - $band_width}] [expr {$upper_row - $band_height}] \
-  $::env(PORT_STRIP) $die_width $die_height]
+puts [format "outline: spine %.3f um, channel %.3f um, port strip %.3f um, die %.3f x %.3f um, spine cells %.1f um2 (%.3f of the spine column)" \
+  [expr {$east_column - $band_width}] [expr {$upper_row - $band_height}] $::env(PORT_STRIP) $die_width $die_height \
+  $spine_area [expr {$spine_area / ($die_height * ($east_column - $band_width))}]]
 
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
