@@ -122,3 +122,4 @@ clean-top:
 include scripts/ci.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/views.mk

@@ -60,8 +60,8 @@ flat-timing-slow flat-timing-fast: flat-timing-%: $(CHECK_BAND_NETLIST) $(CHECK_
 	  status=$$?; grep -v '^Warning' $(CHECKS)/flat/$*.log; exit $$status
 
 # SIGN-OFF
-# Every level from the checkout to GDS, each ECO included, then the command on each level and the own
-# checks on the final databases. A failed step does not stop the later ones: each step's result is
+# Every level from the checkout to GDS, each ECO included, then the hand-off views, the command on each
+# level and the own checks on the final databases. A failed step does not stop the later ones: each step's result is
 # written to build/signoff/steps.txt, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := build/signoff/steps.txt
 SIGNOFF_FINAL := CHECK_BAND=$(BAND_FINAL) CHECK_TOP=$(TOP)/eco \
@@ -75,6 +75,7 @@ signoff:
 	@$(call step,band-eco,$(MAKE) band-eco)
 	@$(call step,signoff-brc_band,signoff run signoff/brc_band.toml -j 8 --record -D layout=$(BAND_FINAL) --out build/signoff/brc_band > build/signoff/brc_band.log 2>&1)
 	@$(call step,top-eco,$(MAKE) top-eco)
+	@$(call step,views,$(MAKE) views)
 	@$(call step,signoff-brc_top,signoff run signoff/brc_top.toml -j 8 --record -D band=$(BAND_FINAL) -D layout=$(TOP)/eco --out build/signoff/brc_top > build/signoff/brc_top.log 2>&1)
 	@$(call step,scan-shift,$(MAKE) $(SIGNOFF_FINAL) scan-shift)
 	@$(call step,flat-timing,$(MAKE) -k $(SIGNOFF_FINAL) flat-timing)

@@ -65,3 +65,9 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter only their three-flop synchronizers"
+
+# PIN ORDERS
+# The committed tables equal the ones that make views writes from the final top.
+[[rebuilt]]
+committed = "doc/pin_orders.rst"
+built = "build/views/pin_orders.rst"
