@@ -66,3 +66,10 @@ load_ff = 5.0
 # The activity of the testbench's sustained workload, at the first partition.
 [power]
 workload = "case=workload"
+
+# BAND BENCH
+# The partition alone, driven as the spine drives it, for its tone transfers and reset behaviour.
+[[extra_bench]]
+top = "brc_band_tb"
+files = ["tb/brc_band_tb.sv"]
+plusargs = ["+band_id=0 +seed=1", "+band_id=3 +seed=2"]
