@@ -17,10 +17,21 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # PORT ELECTRICALS
-if {![info exists ::abstract_view]} {
+# Drivers and loads as in the functional mode
+set north [get_ports {in_i[*] in_q[*] in_valid}]
+set spine_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $north $port] < 0} { lappend spine_inputs $port }
+}
+if {[info exists ::abstract_view]} {
+  set_driving_cell -max -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+set_load -max 10 $spine_inputs
+set_load -max 25 $north
+set_load 5 [get_ports {out_data[*] out_valid tone_*}]
+set_load 20 [get_ports {scan_out[*]}]
 
 # PORT DELAYS
 source /opt/signoff/sdc.tcl

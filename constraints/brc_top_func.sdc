@@ -52,11 +52,15 @@ set_input_delay {*}$outside -min 0 [get_ports {axi_phase scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 356 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# ASYNCHRONOUS RESETS
-# Both resets are asserted asynchronously and released through a three-flop synchronizer, so their
-# paths keep a bound of one clk period to the first stage and no hold check.
+# RESET PINS
+# Both reset pins may change at any time, and each is read only by the first of three synchronizer
+# flops on its domain's clock, which have no asynchronous clear. Both edges of a reset are therefore
+# taken synchronously, and the timing below covers the pin's path to that first flop.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$outside_axi 0 [get_ports s_axi_aresetn]
+# A change at the pin must reach the first flop within one clk period, so the path keeps that bound
+# in place of a setup check against an edge that the reset has no relation to.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The synchronizers' first stage takes the reset release at any time, so no hold relation exists.
+# The first flop may take a change one edge early, which only moves the reset by one cycle, so the
+# path has no hold relation.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

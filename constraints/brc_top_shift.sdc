@@ -32,10 +32,14 @@ set_input_delay {*}$outside -min 0 $synchronous
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# ASYNCHRONOUS RESETS
-# Both resets are asserted asynchronously and released through a three-flop synchronizer, so their
-# paths keep a bound to the first stage and no hold check.
+# RESET PINS
+# Both reset pins may change at any time, and each is read only by the first of three synchronizer
+# flops without an asynchronous clear. Shift clocks every register on clk, the AXI reset's
+# synchronizer included.
 set_input_delay {*}$outside 0 [get_ports {rst_n s_axi_aresetn}]
+# A change at the pin must reach the first flop within one functional clk period, as in the
+# functional mode.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The synchronizers' first stage takes the reset release at any time, so no hold relation exists.
+# The first flop may take a change one edge early, which only moves the reset by one cycle, so the
+# path has no hold relation.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

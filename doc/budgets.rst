@@ -15,6 +15,12 @@ sets its delays with ``at_mean_arrival``, which before the clock tree names the 
 after it adds the register clock pin nearest the mean as reference pin. A partition budget
 therefore does not move with the partition's insertion delay.
 
+With a reference pin the delay starts from that register's own arrival, late for setup and
+early for hold, and the 5% derates put these 14 to 17 ps from the mean at SS. Flat
+timing (``make flat-timing``) counts each level's share from the mean itself and credits the
+common clock path, so on the same path the partition's own sign-off is stricter than flat
+timing by about 19 ps at SS (top run 15, ``cfg_nco_freq[13]`` of ``u_band1``).
+
 The top's clock tree starts every partition's ``clk`` pin earlier by the partition's own
 insertion delay, so that the registers at the two ends of a crossing are clocked within 30 ps
 of each other. That offset is taken from the top's share below, and the top's timing sees it,
@@ -43,7 +49,7 @@ top.
 
 The partition's SDC therefore gives 639.9 ps of input and output delay on its spine side. The
 partition has met its budget when it meets setup against that delay with its own 27 ps of
-uncertainty.
+uncertainty, with the drivers and loads below.
 
 Band inputs
 -----------
@@ -52,12 +58,89 @@ Band samples arrive at the block's north edge 400 ps after the clock edge. The n
 partitions have their ``in_i``, ``in_q`` and ``in_valid`` pins right at that edge. The south
 row's wires run south on M7 over the north row (124.2 um) and the channel (8.1 um), then drop
 to their pins, so we allow 150 ps for that crossing. The partition's input delay on these
-pins is 550 ps, which leaves it 311.9 ps after uncertainty.
+pins is 550 ps, which leaves it 311.9 ps after uncertainty. In top run 15 the south row's
+wires came to 23.7 to 25.4 fF each, and the top's worst share of this crossing was 517.6 ps
+(``in_i`` of ``u_band1``, SS, flat timing).
 
-The placed top gives 74.3 ps from the port to the pins of ``u_band1`` and ``u_band3``, for an
-unbuffered wire of 24.9 fF, and 1.4 ps to the north row's pins (placement estimate, slow corner).
-Each partition's view asks 49.8 ps of its 311.9 ps for the path from these pins, through the
-partition's input buffer, to the input register.
+Drivers, ramps and loads
+------------------------
+
+The time that a partition input takes from its pin to the register depends on the ramp that
+the top delivers at the pin, and the time of an output on the load that the top puts on it.
+Each level assumes one figure for each, and the other level is held to it.
+
+- Spine-side inputs. The partition's SDC drives each of them with a ``BUFx4_ASAP7_75t_L`` and
+  10 fF of wire beyond the pin, which gives 33 to 37 ps at the pin at SS. Setup is timed with
+  the wire and hold with the driver alone, which is the faster case for hold.
+- The partition's timing views carry the ramp that this model gives at each spine-side pin at SS
+  as the pin's ``max_transition``, in every corner's view. The top's ``repair_design`` and its
+  sign-off therefore keep every ramp at these pins within what the partition was timed with.
+  The views themselves are timed with the driver on setup only, and without the wire, which the
+  timing model would otherwise add to the pin's capacitance.
+- Band inputs. The model's wire is the south row's M7 run, 25 fF, which gives about 64 ps at the
+  pin. The wire's resistance makes the real ramp at its far end slower, up to 196 ps in top run
+  15, and a limit near 64 ps would cost the top a repeater and about 27 ps of its share on the
+  south row at SS (a trial of the top's placement step). The band inputs therefore have a ramp
+  budget of 250 ps and no limit in the views. The driver's delay into the 25 fF, about 34 ps
+  more than into the pin alone, covers what a 250 ps ramp costs a ``BUFx2`` input stage against
+  a 64 ps one (30 ps at SS).
+- Outputs. The partition's SDC loads ``out_data``, ``out_valid`` and the ``tone_*`` outputs
+  with 5 fF and ``scan_out`` with 20 fF. The views carry these as each output's
+  ``max_capacitance``. In top run 15 the top's nets on the functional outputs were at most
+  3.9 fF (landing registers beside the pins) and those on ``scan_out`` at most 16.0 fF.
+- Flat timing measures the ramp at the partition's first cells on every input and holds it to
+  the figure in the port table below. On the spine side that figure, 40 ps, leaves a few
+  picoseconds over the views' limits for the partition's own wire between pin and cell.
+
+Top run 15 had no such figure. Its spine drove the partition's configuration and correction
+inputs with the ``INVx1_ASAP7_75t_R`` that follows each shadow or correction register's ``QN``,
+over up to 19 fF of wire on the worst paths, for ramps of up to 326 ps at the partition's first
+cells, while the partition had been signed off with a ``BUFx4`` at the pin and a ramp of 14 ps.
+In flat timing the partition's share of ``cfg_nco_freq``, ``cfg_nco_phase`` and ``phase_corr``
+came to up to 234.4 ps against its 222 ps, although every crossing had positive slack. The worst
+path, broken down against the partition's own sign-off on the same bit (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_band1``, ``cfg_nco_freq[13]`` rising, to ``u_nco/frequency[13]``
+     - Flat (ps)
+     - Partition sign-off (ps)
+     - Difference (ps)
+   * - ramp at the first cell (``hold3031``)
+     - 303.1
+     - 13.9
+     -
+   * - first two cells, with the wire between them
+     - 125.5
+     - 68.6
+     - +56.9
+   * - the other three cells to the register
+     - 74.6
+     - 74.5
+     - +0.1
+   * - driver's load delay at the pin (flat timing books the wire to the top)
+     - 0
+     - 3.1
+     - -3.1
+   * - library setup time
+     - 22.7
+     - 22.7
+     - 0
+   * - mean clock arrival less the capture register's (flat, with 11.2 ps of common path
+       credit), or reference register's late arrival less the capture register's early one
+       (partition)
+     - 11.6
+     - 30.8
+     - -19.2
+   * - partition's share
+     - 234.4
+     - 199.7
+     - +34.7
+
+The ramp alone cost 57 ps. The stricter reference of the partition's own sign-off hid a third
+of it, and the rest went through. The top's 17 fF of wire (27.4 ps from the inverter to the
+first cell) counts to the top's share in flat timing, so it did not enter the partition's.
 
 Hold
 ----
@@ -68,6 +151,17 @@ uncertainty at the fast corner. Outputs carry no minimum of their own. The top m
 the spine's landing registers and at the partition pins against the partition's views, and
 adds delay in the spine where the 30 ps clock offset needs it.
 
+On a band input the top's own share is its path from the block's port to the partition pin,
+which starts at the early arrival of the top's reference register and must reach the pin no
+earlier than the partition's mean clock arrival. The early arrival lies about 15 ps (FF) and
+25 ps (SS) before the mean, so that path needs about that much delay. The north row's pins lie
+right under the port strip, and in top run 15 the path there was the port buffer alone
+(``BUFx2_ASAP7_75t_L``, 10.3 ps at FF and 18.1 ps at SS), so the top's hold share came out at
+-2.6 ps (FF) and -4.8 ps (SS). The south row's M7 wires gave it at least +4.7 ps (FF). The
+top's placement now puts a second buffer in the strip behind the port buffer of every band
+input of the north row, which adds about 10 ps at FF and 18 ps at SS. Its setup share there was
+480.7 ps of 550 ps at SS.
+
 Orientation
 -----------
 
@@ -75,13 +169,17 @@ Mirroring about the vertical axis keeps every pin's height. The spine-facing pin
 spine in both orientations, and the spine's landing registers sit in regions beside each
 partition's output pins, mirror images about the spine axis. The band input pins of the east
 column are the mirror images of the west column's. Wire lengths and so the budgets are the
-same for all four copies.
+same for all four copies, and every figure below holds in R0 and in MY.
 
 Budgets by port
 ---------------
 
 Delays are outside the partition, against the partition's mean register clock arrival, in the
-functional mode. In scan shift every port has 40% of the 10 ns period outside, in and out.
+functional mode. The partition's share is its setup budget, and the outside minimum is the
+top's hold budget. The load is the wire that the partition's SDC puts beyond the pin (on an
+input, behind a ``BUFx4_ASAP7_75t_L``), and the ramp is the most that the top may deliver at
+the partition's first cells at SS. In scan shift every port has 40% of the 10 ns period
+outside, in and out, with the same drivers and loads.
 
 .. list-table::
    :header-rows: 1
@@ -92,111 +190,281 @@ functional mode. In scan shift every port has 40% of the 10 ns period outside, i
      - Outside, max (ps)
      - Outside, min (ps)
      - Partition's share (ps)
-   * - ``in_i[11:0]``, ``in_q[11:0]``, ``in_valid``
+     - Load outside (fF)
+     - Ramp at the pin, max (ps)
+   * - ``in_i[11:0]``
      - in
      - north
      - 550.0
      - 0
      - 311.9
-   * - ``rst_n``, ``band_id[1:0]``, ``blk_sync``
+     - 25
+     - 250
+   * - ``in_q[11:0]``
+     - in
+     - north
+     - 550.0
+     - 0
+     - 311.9
+     - 25
+     - 250
+   * - ``in_valid``
+     - in
+     - north
+     - 550.0
+     - 0
+     - 311.9
+     - 25
+     - 250
+   * - ``rst_n``
      - in
      - spine
      - 639.9
      - 0
      - 222.0
-   * - ``cfg_nco_freq[31:0]``, ``cfg_nco_phase[15:0]``, ``cfg_tone_lower[31:0]``,
-       ``cfg_tone_upper[31:0]``
+     - 10
+     - 40
+   * - ``band_id[1:0]``
      - in
      - spine
      - 639.9
      - 0
      - 222.0
-   * - ``phase_corr[15:0]``, ``phase_load``
+     - 10
+     - 40
+   * - ``blk_sync``
      - in
      - spine
      - 639.9
      - 0
      - 222.0
-   * - ``scan_en``, ``scan_in[7:0]``
+     - 10
+     - 40
+   * - ``cfg_nco_freq[31:0]``
      - in
      - spine
      - 639.9
      - 0
      - 222.0
-   * - ``out_data[103:0]``, ``out_valid``
+     - 10
+     - 40
+   * - ``cfg_nco_phase[15:0]``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``cfg_tone_lower[31:0]``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``cfg_tone_upper[31:0]``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``phase_corr[15:0]``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``phase_load``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``scan_en``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``scan_in[7:0]``
+     - in
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 10
+     - 40
+   * - ``out_data[103:0]``
      - out
      - spine
      - 639.9
      - 0
      - 222.0
-   * - ``tone_re[19:0]``, ``tone_im[19:0]``, ``tone_count[8:0]``, ``tone_upper``,
-       ``tone_valid``
+     - 5
+     -
+   * - ``out_valid``
      - out
      - spine
      - 639.9
      - 0
      - 222.0
+     - 5
+     -
+   * - ``tone_re[19:0]``
+     - out
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 5
+     -
+   * - ``tone_im[19:0]``
+     - out
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 5
+     -
+   * - ``tone_count[8:0]``
+     - out
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 5
+     -
+   * - ``tone_upper``
+     - out
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 5
+     -
+   * - ``tone_valid``
+     - out
+     - spine
+     - 639.9
+     - 0
+     - 222.0
+     - 5
+     -
    * - ``scan_out[7:0]``
      - out
      - spine
      - 639.9
      - 0
      - 222.0
+     - 20
+     -
    * - ``clk``
      - in
      - spine
      - clock
      -
      -
+     -
+     -
 
-The same figures stand in the partition's sign-off configuration as its port limits.
+The same delays stand in the partition's sign-off configuration as its port limits, and its
+drivers and loads are no easier than the configuration's ``BUFx4_ASAP7_75t_L`` and 5 fF.
+``band_id`` of every copy and ``phase_corr`` of ``u_band0`` are tied at the top and carry no
+path there.
 
-The placed partition (slow corner, ideal clock, placement parasitics, before hold repair) stands
-against these budgets as follows. Its input buffers give every input its hold margin.
+Flat timing of top run 15
+-------------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Worst setup slack (ps)
-     - Worst hold slack (ps)
-   * - band inputs
-     - +255.0
-     - +13.1
-   * - spine-side inputs
-     - +121.9
-     - +11.3
-   * - ``out_data``, ``out_valid``
-     - +45.4
-     - +85.2
-   * - ``tone_*``
-     - +67.0
-     - +86.7
-
-The placed top, timed against the placed partition's view, gives the other side. These figures
-leave out the clock offset between the levels, which comes with the clock trees.
+``make flat-timing`` on the partition's final ECO views and top run 15's final databases, with
+extracted parasitics and propagated clocks, before the ramp figures and the band input buffers
+above. Worst of each group over both orientations:
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
-     - Worst setup slack (ps)
-     - Worst hold slack (ps)
-   * - band inputs to the south row
-     - +336.7
-     - +72.2
-   * - band inputs to the north row
-     - +409.6
-     - +10.9
-   * - spine to partition inputs
-     - +472.0
-     - +79.1
-   * - partition samples to the landing registers
-     - +649.0
-     - +90.8
-   * - partition tone results to the landing registers
-     - +672.8
-     - +91.8
+     - Corner
+     - Setup slack (ps)
+     - Top's share, worst against budget (ps)
+     - Partition's share, worst against budget (ps)
+     - Hold slack (ps)
+     - Top's hold share (ps)
+     - Partition's hold share (ps)
+   * - band inputs
+     - SS
+     - 124.0
+     - 517.6 / 550.0
+     - 221.4 / 311.9
+     - 72.7
+     - -4.8
+     - 65.5
+   * - spine to partition
+     - SS
+     - 314.1
+     - 365.5 / 639.9
+     - 234.4 / 222.0
+     - 105.7
+     - 18.8
+     - 75.8
+   * - partition to spine
+     - SS
+     - 584.3
+     - 76.6 / 639.9
+     - 214.5 / 222.0
+     - 53.8
+     - 53.8
+     - 59.5
+   * - band inputs
+     - FF
+     - 285.2
+     - 462.2 / 550.0
+     - 114.5 / 311.9
+     - 23.2
+     - -2.6
+     - 18.7
+   * - spine to partition
+     - FF
+     - 553.8
+     - 215.1 / 639.9
+     - 110.9 / 222.0
+     - 33.4
+     - 0.6
+     - 25.6
+   * - partition to spine
+     - FF
+     - 707.5
+     - 52.0 / 639.9
+     - 110.4 / 222.0
+     - 28.1
+     - 28.1
+     - 28.5
+
+The same databases re-timed with the new figures give these estimates of what the next build
+starts from. They are estimates because neither level was rebuilt:
+
+- The partition's sign-off timing with its new drivers and loads, on its final ECO database,
+  misses setup on spine-side inputs by up to 12.4 ps at SS (``cfg_nco_freq[9]``, 26 endpoints,
+  119.9 ps in all), since its input stages were sized for a 14 ps ramp. ``phase_corr`` misses by
+  9.8 ps and ``cfg_nco_phase`` by 5.4 ps. Hold is unchanged. The next partition build repairs
+  against these figures.
+- Flat timing with the ramp at every spine-side partition input held to 40 ps gives a worst
+  partition share of 200.4 ps on that crossing, 21.6 ps inside the budget, against 234.4 ps.
+- A trial of the top's placement step on top run 15's globally placed database, with views
+  that carry the limits, meets every one of them: the worst ramp at a spine-side partition pin
+  falls from 406.3 ps to 28.5 ps, after 903 repair buffers on 571 nets (92 on 54 before) and
+  0.14% more area, with setup and hold slack unchanged. The north row's second buffers add
+  16.8 to 18.7 ps at SS to the port-to-pin path, and the port buffer's 10.3 ps at FF suggests
+  about 10 ps there, which would leave the top's hold share near +7 ps (FF) and +13 ps (SS).
 
 AXI4-Lite timing at the block boundary
 --------------------------------------
@@ -217,3 +485,71 @@ including the divider's clock gate. Where the chip's tree cannot start the block
 that much earlier, the chip must add that insertion delay to its own minimum AXI input delay
 and take it from its output budget. That insertion delay is measured at each corner once the
 block's clock tree is built.
+
+Timing exceptions
+-----------------
+
+The table lists each exception in the sign-off constraints, with the endpoints it covers and
+its reason. The sign-off command counts six at the top, on eight endpoints (the two reset exceptions on two
+endpoints in each mode), and two at the partition, on none. The generated clock is listed as
+well, since it is defined on an inner pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Exception
+     - Covers
+     - Reason
+   * - top, ``func``
+     - ``create_generated_clock axi_clk -edges {1 2 5}`` on
+       ``u_spine/u_clock_div/u_gate/u_icg/GCLK``
+     - the AXI slave and register file
+     - ``axi_clk`` is every other ``clk`` pulse, passed by the divider's clock gate, so paths
+       between the two clocks are timed as one synchronous pair (specification, "Clocks")
+   * - top, ``func``
+     - ``set_case_analysis 0 scan_en``
+     - every scan multiplexer and clock gate test input
+     - the functional mode holds the scan enable low, and shift paths are timed in ``shift``
+   * - top, ``shift``
+     - ``set_case_analysis 1 scan_en``
+     - as above
+     - the shift mode holds the scan enable high, so every flop shifts and every clock gate is
+       open
+   * - top, ``func`` and ``shift``
+     - ``set_max_delay 888.9 -ignore_clock_latency -from {rst_n s_axi_aresetn}``
+     - ``u_spine/u_main_reset_sync/stage[0]`` and ``u_spine/u_axi_reset_sync/stage[0]``, pin
+       ``D``
+     - the reset pins may change at any time and are read only by the first flop of a
+       three-flop synchronizer without asynchronous clear (specification, "Resets"). A change
+       must reach that flop within one ``clk`` period, which the bound keeps in place of a
+       setup check against an edge that the reset has no relation to
+   * - top, ``func`` and ``shift``
+     - ``set_false_path -hold -from {rst_n s_axi_aresetn}``
+     - as above
+     - a change that the first flop takes one edge early moves the synchronized reset by one
+       cycle only, and both edges of either reset may fall in any cycle
+   * - partition, ``func``
+     - ``set_case_analysis 0 scan_en``
+     - every scan multiplexer and clock gate test input
+     - as at the top
+   * - partition, ``shift``
+     - ``set_case_analysis 1 scan_en``
+     - as above
+     - as at the top
+
+The hold false path is the only exception inside one clock, since each reset pin's delay is
+set against its own domain's clock. No proof or testbench assertion states it yet. The
+testbench runs ``reset_both`` and ``axi_reset_sweep`` release ``rst_n`` on both parities and
+apply the AXI reset at both ``clk`` offsets of an ``axi_clk`` period and at 22 offsets across a
+transfer, so they take each reset one cycle earlier or later, as an early capture would. Their
+checks (the same latency from the release in every epoch, the AXI reset window) passed on the
+RTL and the netlists in the sign-off of top run 15, where the crossing check also passed on the
+reset scheme. The other exceptions are no false or multicycle paths: the case analysis defines
+the modes, the bound replaces a setup check on pins without a clock, and the generated clock
+describes the divider.
+
+The flow adds two settings of its own, which sign-off does not read: every stage leaves
+``scan_en`` free and takes its paths out of setup repair (``set_false_path -setup -from
+scan_en``), so that shift paths get the same repair as functional ones, and the timing views
+are written with ``scan_en`` free. Sign-off times those paths at the shift period.

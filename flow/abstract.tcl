@@ -4,7 +4,7 @@ source flow/platform.tcl
 read_db $::env(INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The views are written without the SDC's driving cell, which write_timing_model would count into
+# The views are written without the clock's driving cell, which write_timing_model would count into
 # every arc, and with the scan enable free, so that the top sees the scan ports' arcs.
 set ::abstract_view 1
 read_sdc constraints/$::env(DESIGN)_func.sdc

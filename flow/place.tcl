@@ -12,6 +12,36 @@ source flow/constraints.tcl
 # At the top, the band inputs' buffers find rows in the strip along the north edge.
 buffer_ports
 
+# NORTH ROW DELAY
+# The north row's band pins lie right under the port strip, so a band input's path to them is its
+# port buffer alone, shorter than the hold budget needs: in flat timing of top run 15 the top's hold
+# share there was -2.6 ps at FF and -4.8 ps at SS. Each of these inputs gets a second buffer in the
+# strip, about 10 ps at FF and 18 ps at SS.
+if {$::env(DESIGN) eq "brc_top"} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set delayed 0
+  foreach bterm [$block getBTerms] {
+    if {![string match band* [$bterm getName]]} continue
+    foreach port_load [[$bterm getNet] getITerms] {
+      set buffer [$port_load getInst]
+      set net [[$buffer findITerm Y] getNet]
+      set north 0
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[[$inst getMaster] getName] eq "brc_band" && [lindex [$inst getLocation] 1] > $middle} { set north 1 }
+      }
+      if {!$north} continue
+      lassign [$buffer getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name north_delay_$delayed \
+        -net_name north_delay_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      incr delayed
+    }
+  }
+  puts "north row band inputs: $delayed delay buffers"
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -27,8 +27,9 @@ set parasitics $::env(PARASITICS)
 set copies {u_band0 R0 u_band1 R0 u_band2 MY u_band3 MY}  ;# as the top floorplan places them
 
 # BUDGETS
-# Rows of the port table in the budget document: ports, direction, outside max and min, and the
-# partition's share. Every row but the clock's must parse.
+# Rows of the port table in the budget document: ports, direction, outside max and min, the
+# partition's share, the load outside and, on inputs, the ramp at the pin. Every row but the clock's
+# must parse.
 set handle [open $budget_document]
 set text [read $handle]
 close $handle
@@ -42,16 +43,19 @@ if {![regexp {\* - clock period\s+- ([0-9.]+)} $text -> budget_period]} {
   fail "no clock period in $budget_document"
   exit 1
 }
+# An empty cell, such as an output's ramp, still counts.
 set rows {}
 set row {}
 set cell ""
+set open 0
 foreach line [lrange [split [string range $text $table end] "\n"] 3 end] {
   if {[regexp {^   \* - (.*)$} $line -> first]} {
-    if {$cell ne ""} { lappend row [string trim $cell] }
+    if {$open} { lappend row [string trim $cell] }
     if {[llength $row]} { lappend rows $row }
     set row {}
     set cell $first
-  } elseif {[regexp {^     - ?(.*)$} $line -> next]} {
+    set open 1
+  } elseif {[regexp {^     -(?: (.*))?$} $line -> next]} {
     lappend row [string trim $cell]
     set cell $next
   } elseif {[regexp {^       (.*)$} $line -> more]} {
@@ -60,20 +64,21 @@ foreach line [lrange [split [string range $text $table end] "\n"] 3 end] {
     break
   }
 }
-if {$cell ne ""} { lappend row [string trim $cell] }
+if {$open} { lappend row [string trim $cell] }
 if {[llength $row]} { lappend rows $row }
 
 set budgets {}
 foreach row [lrange $rows 1 end] {
-  lassign $row ports direction edge outside_max outside_min share
+  lassign $row ports direction edge outside_max outside_min share load ramp
   if {$outside_max eq "clock"} continue
-  if {[llength $row] != 6 || ![string is double -strict $outside_max] || ![string is double -strict $share]
-      || ![string is double -strict $outside_min]} {
+  if {[llength $row] != 8 || ![string is double -strict $outside_max] || ![string is double -strict $share]
+      || ![string is double -strict $outside_min] || ![string is double -strict $load]
+      || ($direction eq "in" && ![string is double -strict $ramp])} {
     fail "budget row not understood: $row"
     continue
   }
   foreach {match port} [regexp -all -inline {``([a-z_]+)(?:\[\d+:\d+\])?``} $ports] {
-    dict set budgets $port [list $direction $outside_max $outside_min $share]
+    dict set budgets $port [list $direction $outside_max $outside_min $share $ramp]
   }
 }
 if {[dict size $budgets] == 0} {
@@ -259,7 +264,7 @@ foreach {copy orientation} $copies {
   set offset [dict get $reference $copy]
   dict for {group ports} $groups {
     foreach port $ports {
-      lassign [dict get $budgets $port] direction outside_max outside_min share
+      lassign [dict get $budgets $port] direction outside_max outside_min share ramp_budget
       set pins [get_pins -quiet $copy/$port]
       if {![llength $pins]} { set pins [get_pins -quiet $copy/$port\[*\]] }
       if {![llength $pins]} {
@@ -276,6 +281,18 @@ foreach {copy orientation} $copies {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
           set cell [get_cells -of_objects $driver]
           if {[string match TIE* [get_property $cell ref_name]]} { lappend constant [get_full_name $pin] }
+        }
+      }
+
+      # The ramp that the top delivers to an input, at the partition's first cells
+      set ramp 0.0
+      if {$direction eq "in"} {
+        foreach pin $pins {
+          if {[get_full_name $pin] in $constant} continue
+          foreach load [get_pins -quiet -of_objects [get_nets $copy/[regsub "^$copy/" [get_full_name $pin] ""]]] {
+            if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+            set ramp [expr {max($ramp, [get_property $load slew_max])}]
+          }
         }
       }
 
@@ -354,7 +371,7 @@ foreach {copy orientation} $copies {
         set hold_inside [dict get $result hold_before]
       }
       lappend rows [list $group $port $copy $orientation [dict get $result setup] $outside $outside_max $inside $share \
-                      [dict get $result hold] $hold_outside $outside_min $hold_inside]
+                      [dict get $result hold] $hold_outside $outside_min $hold_inside $ramp $ramp_budget]
     }
   }
 }
@@ -368,16 +385,17 @@ foreach {copy orientation} $copies {
   puts [format "Mean register clock of %s (%s): %.1f ps" $copy $orientation [dict get $reference $copy]]
 }
 puts ""
-set format "%-18s %-14s %-7s %-3s %9s %15s %15s %9s %9s %9s  %s"
-puts [format $format group port copy or "setup" "outside/budget" "inside/budget" "hold" "hold out" "hold in" verdict]
-puts [format $format "" "" "" "" "(ps)" "(ps)" "(ps)" "(ps)" "(ps)" "(ps)" ""]
+set format "%-18s %-14s %-7s %-3s %9s %15s %15s %9s %9s %9s %13s  %s"
+puts [format $format group port copy or "setup" "outside/budget" "inside/budget" "hold" "hold out" "hold in" "ramp/budget" verdict]
+puts [format $format "" "" "" "" "(ps)" "(ps)" "(ps)" "(ps)" "(ps)" "(ps)" "(ps)" ""]
 set worst {}
 foreach row $rows {
   if {[lindex $row 4] eq "tied"} {
-    puts [format $format {*}[lrange $row 0 3] - - - - - - "tied at the top, no path"]
+    puts [format $format {*}[lrange $row 0 3] - - - - - - - "tied at the top, no path"]
     continue
   }
-  lassign $row group port copy orientation setup outside outside_max inside share hold hold_outside outside_min hold_inside
+  lassign $row group port copy orientation setup outside outside_max inside share hold hold_outside outside_min hold_inside \
+    ramp ramp_budget
   set problems {}
   if {$setup < 0} { lappend problems "setup" }
   if {$outside > $outside_max} { lappend problems "top share" }
@@ -385,26 +403,30 @@ foreach row $rows {
   if {$hold < 0} { lappend problems "hold" }
   if {$hold_outside < $outside_min} { lappend problems "top hold" }
   if {$hold_inside < 0} { lappend problems "partition hold" }
+  if {$ramp_budget ne "" && $ramp > $ramp_budget} { lappend problems "ramp" }
   set verdict [expr {[llength $problems] ? "FAIL [join $problems {, }]" : "ok"}]
   if {[llength $problems]} { incr failures }
   puts [format $format $group $port $copy $orientation [format %.1f $setup] \
           [format "%.1f/%.1f" $outside $outside_max] [format "%.1f/%.1f" $inside $share] \
-          [format %.1f $hold] [format %.1f $hold_outside] [format %.1f $hold_inside] $verdict]
+          [format %.1f $hold] [format %.1f $hold_outside] [format %.1f $hold_inside] \
+          [expr {$ramp_budget eq "" ? "-" : [format "%.1f/%.1f" $ramp $ramp_budget]}] $verdict]
   foreach {key value} [list setup $setup hold $hold outside_slack [expr {$outside_max - $outside}] \
-                         inside_slack [expr {$share - $inside}] hold_outside $hold_outside hold_inside $hold_inside] {
+                         inside_slack [expr {$share - $inside}] hold_outside $hold_outside hold_inside $hold_inside \
+                         ramp_slack [expr {$ramp_budget eq "" ? 1e9 : $ramp_budget - $ramp}]] {
     set index [list $group $orientation $key]
     if {![dict exists $worst $index] || $value < [dict get $worst $index]} { dict set worst $index $value }
   }
 }
 
 puts ""
-puts "Worst per group and orientation (ps): setup slack, top and partition setup budget slack, hold slack, top and partition hold share"
+puts "Worst per group and orientation (ps): setup slack, top and partition setup budget slack, hold slack, top and partition hold share, ramp budget slack"
 foreach group [dict keys $groups] {
   foreach orientation {R0 MY} {
     if {![dict exists $worst [list $group $orientation setup]]} continue
     set values {}
-    foreach key {setup outside_slack inside_slack hold hold_outside hold_inside} {
-      lappend values [format %.1f [dict get $worst [list $group $orientation $key]]]
+    foreach key {setup outside_slack inside_slack hold hold_outside hold_inside ramp_slack} {
+      set value [dict get $worst [list $group $orientation $key]]
+      lappend values [expr {$value >= 1e9 ? "-" : [format %.1f $value]}]
     }
     puts [format "  %-18s %-3s %s" $group $orientation [join $values "  "]]
   }
