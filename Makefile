@@ -119,6 +119,16 @@ clean-band:
 
 clean-top:
 	rm -f $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.log
+# PROOFS
+# The reset pins' hold false path rests on the synchronizer passing its input through exactly three
+# flops.
+.PHONY: formal
+formal:
+	@rm -rf build/formal/reset_sync
+	@mkdir -p build/formal
+	sby -f formal/reset_sync.sby -d build/formal/reset_sync > build/formal/reset_sync.log 2>&1; \
+	  status=$$?; tail -n 2 build/formal/reset_sync.log; exit $$status
+
 include scripts/ci.mk
 include flow/backend.mk
 include scripts/checks.mk

@@ -539,8 +539,11 @@ well, since it is defined on an inner pin.
      - as at the top
 
 The hold false path is the only exception inside one clock, since each reset pin's delay is
-set against its own domain's clock. No proof or testbench assertion states it yet. The
-testbench runs ``reset_both`` and ``axi_reset_sweep`` release ``rst_n`` on both parities and
+set against its own domain's clock. A proof (``make formal``, SymbiYosys with smtbmc and z3,
+run in CI) shows that ``brc_reset_sync`` passes its input to its output through exactly three
+flops: from the third edge on, the output equals the pin's value three edges earlier, so a
+capture one edge early moves the synchronized reset by one cycle and changes nothing else. The
+same proof fails on a synchronizer of two flops. The testbench runs ``reset_both`` and ``axi_reset_sweep`` release ``rst_n`` on both parities and
 apply the AXI reset at both ``clk`` offsets of an ``axi_clk`` period and at 22 offsets across a
 transfer, so they take each reset one cycle earlier or later, as an early capture would. Their
 checks (the same latency from the release in every epoch, the AXI reset window) passed on the

@@ -2,9 +2,9 @@
 # Each step prints one line, and the last line counts them.
 CI := build/ci
 
-.PHONY: ci ci-model ci-xcheck ci-function-top ci-function-band ci-band-place ci-band-early ci-top-early ci-floorplan
+.PHONY: ci ci-model ci-formal ci-xcheck ci-function-top ci-function-band ci-band-place ci-band-early ci-top-early ci-floorplan
 
-CI_STEPS := ci-model ci-xcheck ci-function-top ci-function-band ci-band-place ci-band-early ci-top-early ci-floorplan
+CI_STEPS := ci-model ci-formal ci-xcheck ci-function-top ci-function-band ci-band-place ci-band-early ci-top-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI)
@@ -21,6 +21,8 @@ ci:
 
 ci-model:
 	python3 model/test_model.py
+
+ci-formal: formal
 
 ci-xcheck:
 	scripts/xcheck.sh $(CI)/xcheck
