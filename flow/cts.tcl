@@ -34,13 +34,19 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LONG CLOCK NETS
+# The builder clusters a gated branch's few registers onto one leaf however far apart they lie. In
+# partition run 13 a leaf of the correlator's gated clock spanned 87 x 66 um and gave 60.1 ps of
+# slew at TT against 60. Such nets are split in two, or relayed where the loads sit far from their
+# buffer.
+split_long_clock_nets $block $::env(CLOCK_NET_SPAN) [lindex $::env(CTS_BUFFERS) 1]
+estimate_parasitics -placement
+
 if {$design eq "brc_top"} {
-  # Long nets are split first, then the free leaves are balanced, then the divider's gate moves
-  # against the clk registers' new mean, then the partitions against it. Each step reads the tree
-  # as the one before left it.
+  # The free leaves are balanced, then the divider's gate moves against the clk registers' new
+  # mean, then the partitions against it. Each step reads the tree as the one before left it.
   set clock_root [[$block findBTerm clk] getNet]
-  split_long_clock_nets $block $::env(CLOCK_NET_SPAN) [lindex $::env(CTS_BUFFERS) 1]
-  estimate_parasitics -placement
   balance_free_leaves $block $clock_root clk slow $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BALANCE_TOLERANCE)
   estimate_parasitics -placement
   retap_gate $block $clock_root u_spine/u_clock_div/u_gate/u_icg/CLK clk axi_clk slow
