@@ -14,7 +14,7 @@ TOP := build/brc_top
 BAND_FINAL := $(BAND)/eco
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth place band-synth band-floorplan band-pdn band-global band-place band-abstract band-picture \
+.PHONY: all synth place band-synth band-floorplan band-pdn band-global band-place band-abstract band-picture band-final-picture \
         top-synth top-floorplan top-pdn top-global top-place top-picture top-final-picture check-floorplan check-band-floorplan \
         check-top-floorplan clean-band clean-top
 
@@ -63,6 +63,13 @@ $(BAND)/brc_band.lef: $(BAND)/placed.odb flow/abstract.tcl flow/platform.tcl $(C
 runs/brc_band_placed.png: $(BAND)/placed.odb scripts/layout_picture.tcl scripts/png_palette.py
 	INPUT=$< OUTPUT=$(BAND)/placed_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BAND)/picture.log scripts/layout_picture.tcl
 	$(PYTHON) scripts/png_palette.py $(BAND)/placed_full.png $@ 16
+
+# The finished partition, after its ECO round
+band-final-picture: runs/brc_band_final.png
+
+runs/brc_band_final.png: $(BAND_FINAL)/final.odb scripts/layout_picture.tcl scripts/png_palette.py
+	INPUT=$< OUTPUT=$(BAND_FINAL)/final_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BAND_FINAL)/picture.log scripts/layout_picture.tcl
+	$(PYTHON) scripts/png_palette.py $(BAND_FINAL)/final_full.png $@ 16
 
 # TOP
 top-synth: $(TOP)/synth.v
