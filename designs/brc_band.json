@@ -63,6 +63,7 @@
       "+case=commit",
       "+case=missing",
       "+case=converge",
+      "+case=rounding",
       "+test=axi_reset_sweep",
       "+test=axi_map"
     ],

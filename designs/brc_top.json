@@ -70,6 +70,7 @@
       "+case=commit",
       "+case=missing",
       "+case=converge",
+      "+case=rounding",
       "+test=axi_reset_sweep",
       "+test=axi_map"
     ]

@@ -628,6 +628,52 @@ def case_converge(hb1_taps):
     return case
 
 
+# Gains and errors of blocks 1 and 2, placed through the targets so that every integral step
+# round_7(e * KI) lands where another rounding would move I_k[23:8]. KP = 0 leaves
+# u_k = I_k[23:8] in the CORR reads. With KI = 96 a step is three quarters of e, and with KI = 1
+# the low 7 bits of e * KI are those of e, which reaches 0x3F.
+ROUNDING_PLAN = {
+    1: (96, (682, -342, 1023)),   # +511.5, -256.5, +767.25 from zero
+    2: (1, (-65, -64, 64)),       # -0.5078 onto 512, -0.5 onto -256, +0.5 onto 767
+}
+
+
+def case_rounding(hb1_taps):
+    cycles = block_cycle(2, 1100) + model.OUTPUT_MARGIN
+    front = FrontEnd(reference_tones() + traffic_tones()[1:3], lo_phase_deg=(0, 35, -25, 50), noise=1.5, seed=20)
+    stim = front.samples(cycles)
+
+    def build(targets):
+        case = Case("rounding", cycles, hb1_taps)
+        case.stim = stim
+        start(case)
+        config = loop_config(hb1_taps, kp=0, ki=ROUNDING_PLAN[1][0])
+        config.update({TARGET[k]: targets[1][k] for k in range(3)})
+        case.configure(49, config)
+        case.read_status(block_cycle(1, 900))
+        config = {GAIN: ROUNDING_PLAN[2][0] << 16}
+        config.update({TARGET[k]: targets[2][k] for k in range(3)})
+        case.configure(block_cycle(1, 1200), config)
+        case.read_status(block_cycle(2, 900))
+        case.run()
+        return case
+
+    # A block's phase differences do not depend on its own targets, so each pass fixes one more block
+    targets = {block: list(model.overlap_targets(hb1_taps)) for block in ROUNDING_PLAN}
+    case = build(targets)
+    for block, (_, errors) in ROUNDING_PLAN.items():
+        results = case.blocks()[block]["results"]
+        for k in range(3):
+            difference = results[k]["upper"][0] - results[k + 1]["lower"][0]
+            targets[block][k] = (difference - errors[k]) & model.MASK16
+        case = build(targets)
+
+    for block, (_, errors) in ROUNDING_PLAN.items():
+        check(case.blocks()[block]["errors"] == list(errors), f"block {block} errors {case.blocks()[block]['errors']}")
+        check(not any(case.blocks()[block]["skipped"]), f"block {block} has a skipped overlap")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "reset_main": case_reset_main,
@@ -638,6 +684,7 @@ CASES = {
     "commit": case_commit,
     "missing": case_missing,
     "converge": case_converge,
+    "rounding": case_rounding,
 }
 
 
