@@ -326,9 +326,25 @@ proc split_long_clock_nets {block limit buffer} {
       lappend loads [list [expr {double($x) / $units}] [expr {double($y) / $units}] $iterm]
     }
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $loads] < 4} continue
-    # Trunk nets, which feed buffers, are left to the builder.
+    # Trunk nets, which feed buffers, are left to the builder, but a register that it hangs on one
+    # far from the buffer gets a relay beside it. Partition run 15 had one 46 um from its trunk
+    # buffer, with 60.2 ps of slew at TT. Clock gates keep their place, since the builder balanced
+    # the branch behind each.
     set buffers [llength [lsearch -all -regexp [lmap load $loads { [[[lindex $load 2] getInst] getMaster] getName }] {^BUF}]]
-    if {$buffers > 2} continue
+    if {$buffers > 2} {
+      lassign [$driver getLocation] dx dy
+      foreach load $loads {
+        lassign $load x y iterm
+        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+        if {abs($dx / double($units) - $x) + abs($dy / double($units) - $y) <= $limit} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set new [insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name clock_relay -net_name clock_relay_net]
+        [[[sta::sta_to_db_inst $new] findITerm Y] getNet] setSigType CLOCK
+        incr split
+      }
+      continue
+    }
     set xs [lmap load $loads { lindex $load 0 }]
     set ys [lmap load $loads { lindex $load 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -360,6 +376,6 @@ proc split_long_clock_nets {block limit buffer} {
     }
     incr split
   }
-  puts "long clock nets: $split nets over $limit um split in two or relayed"
+  puts "long clock nets: $split nets over $limit um split in two or relayed, or trunk loads relayed"
   return $split
 }
