@@ -34,6 +34,11 @@ export ROUTE_ADJUSTMENT_TOP := M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # inputs at 321 to 346 ps against the 320 ps limit at SS.
 export SLEW_MARGIN_BAND := 0
 export SLEW_MARGIN_TOP := 10
+# The ECO round sizes new wires by wire load models, and the partition pins' ramp limit is only
+# 34 to 36 ps. With a 10% margin one pin came out at 36.0 ps against 34.5 after routing (top run
+# 17), so the top's round keeps a quarter in hand.
+export SLEW_MARGIN_ECO_BAND := 0
+export SLEW_MARGIN_ECO_TOP := 25
 export ROUTE_SETUP_LIMIT := -60
 export ROUTE_SETUP_PASSES := 20
 

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 global_route -start_incremental
 if {$stage eq "eco"} {
-  repair_design -slew_margin $::env(SLEW_MARGIN_$level)
+  repair_design -slew_margin $::env(SLEW_MARGIN_ECO_$level)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \

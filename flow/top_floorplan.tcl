@@ -29,9 +29,10 @@ set band_height [expr {double([$band_master getHeight]) / $units}]
 
 # A strip of rows runs along the north edge above the north row, for the band inputs' port buffers.
 set grid 0.192
-set upper_row [expr {ceil(($band_height + $::env(CHANNEL_WIDTH)) / $grid) * $grid}]
+# The small allowance keeps a width that already lies on the grid from rounding up a step.
+set upper_row [expr {ceil(($band_height + $::env(CHANNEL_WIDTH)) / $grid - 1e-6) * $grid}]
 set die_height [expr {$upper_row + $band_height + $::env(PORT_STRIP)}]
-set east_column [expr {ceil(($band_width + $::env(SPINE_WIDTH)) / $grid) * $grid}]
+set east_column [expr {ceil(($band_width + $::env(SPINE_WIDTH)) / $grid - 1e-6) * $grid}]
 set die_width [expr {$east_column + $band_width}]
 puts [format "outline: spine %.3f um, channel %.3f um, port strip %.3f um, die %.3f x %.3f um, spine cells %.1f um2 (%.3f of the spine column)" \
   [expr {$east_column - $band_width}] [expr {$upper_row - $band_height}] $::env(PORT_STRIP) $die_width $die_height \
