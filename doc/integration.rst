@@ -10,7 +10,9 @@ interface, and the arithmetic and timing behind it in the Gayageum-BRC specifica
 notes give what the chip needs to place, clock, constrain, supply and test it.
 
 Unless a figure names another run, the figures below come from top run 15, built on partition
-run 12, and from their sign-off runs. Top run 15 was built in the working copy, not yet from a
+run 12 before the band plan revision, and from their sign-off runs. The revision changed the
+halfbands' shifts and not the ports, pins, clocks or grid, and the figures of its own runs are in
+the README. Top run 15 was built in the working copy, not yet from a
 clean checkout. ``brc_top`` gives SIGNOFF PASS on it (setup +11.2 ps at SS, hold +8.0 ps at FF)
 and ``brc_band`` on partition run 12 (setup +9.5 ps, hold +9.9 ps), but the block is not signed
 off: a clean ``make signoff`` and two shares of the flat timing are still open.

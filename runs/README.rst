@@ -461,6 +461,79 @@ the placed database, the partition's with its banks and the top's with its four 
      - 56,485
      - top_signoff_fixes
 
+   * - brc_band 14
+     - ECO, sign-off
+     - +10.6
+     - 0.0
+     - +9.9
+     - 0
+     - 0 (sign-off)
+     - 7,072
+     - signoff_make_second
+   * - brc_top 16
+     - ECO, three rounds, sign-off
+     - +11.2
+     - 0.0
+     - +5.9
+     - 0
+     - 0 (sign-off)
+     - 56,485
+     - signoff_make_second
+   * - brc_band 15
+     - global route, repaired
+     - -21.0
+     - -200.2
+     - +10.3
+     - 0
+     - not run
+     - 7,115
+     - signoff_make_third
+   * - brc_band 15
+     - ECO, sign-off
+     - +5.9
+     - 0.0
+     - +10.0
+     - 0
+     - 0 (sign-off)
+     - 7,116
+     - signoff_make_third
+   * - brc_top 17
+     - global route, repaired
+     - +10.1
+     - 0.0
+     - +13.6 (slow)
+     - 0
+     - not run
+     - 56,531
+     - signoff_make_third
+   * - brc_top 17
+     - ECO, three rounds, sign-off
+     - +9.6
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (sign-off)
+     - 56,558
+     - signoff_make_third
+   * - brc_band 16
+     - global route, repaired
+     - -21.8
+     - -231.1
+     - +10.5
+     - 0
+     - not run
+     - 7,116
+     - signoff_make_third
+   * - brc_band 16
+     - ECO, sign-off
+     - +5.8
+     - 0.0
+     - +10.6
+     - 0
+     - 0 (sign-off)
+     - 7,116
+     - signoff_make_third
+
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
 has 3,724 flip-flops in the partition, run 5 4,906, run 6 4,960 and runs 7 to 9 4,958. Top run 1 is on
@@ -488,3 +561,10 @@ figures name their corner. The sign-off rows give sign-off's own worst slacks ov
 Other records: top_signoff_first (the top's first sign-off run of layout and timing checks), flat_checks_placed (scan shift and flat timing on run 10), band_grid_ring (partition grid), top_m7_straps (top grid), axi_reference (AXI
 port delays against a generated clock) and check_bad_inputs (the project's own checks on inputs
 that must fail).
+
+Partition run 13 is the working copy's first build of the revised band plan (band_plan_revision)
+and is left out of the table, since part of its flow read constraints that were being changed.
+Partition run 14 and top run 16 were built by ``make signoff`` at 5359a7e, the frozen RTL
+(signoff_make_second). Partition run 15 and top run 17 were built by ``make signoff`` at 11f142d
+and partition run 16 at d3acdde, both on the revised band plan (signoff_make_third). Top run 17's
+die came out 0.192 um wider than the outline, so its figures are not the design's.

@@ -1,0 +1,63 @@
+make signoff on the revised band plan
+=====================================
+
+Two clean checkouts of the revised band plan ran ``make signoff``. Neither signed the block off,
+and each failure has its fix in a later commit.
+
+Commit 11f142d: partition run 15, top run 17
+--------------------------------------------
+
+The partition failed one item, on the register that partition run 13 had shown::
+
+   fail slew/func/TT: 60.169 ps (at most 60), u_correlator/count[0]$_SDFF_PN0_/CLK; 1 of 4230 pins over
+
+The split of long leaf nets (11f142d) did not reach it. The register hangs on a trunk net of the
+correlator's pipeline clock, 46 um from the trunk's BUFx12, beside eight leaf buffers, and the
+split leaves trunk nets to the builder. Commit d3acdde gives such registers a relay beside them;
+clock gates keep their place, since the builder balanced the branch behind each.
+
+The top passed setup (+9.6 ps at SS), hold (+7.0 ps at FF), port skew (25.1 ps), clock slew
+(35.8 ps), IR drop (1.15%), DRC, LVS, equivalence and gate simulation, and failed::
+
+   fail doc/pin_orders.rst: differs from build/views/pin_orders.rst
+   fail slew/func/SS: 1 pins over; worst u_band1/cfg_nco_freq[17] 0.03599 ns (at most 0.0345)
+   fail brc_band: build/signoff/brc_band/report.json says FAIL
+   fail die_area_um2: 61817 (at most 61771)
+
+* The die was 0.192 um wider than the outline. The spine's east column is rounded up to the
+  0.192 um grid, and 140.736 / 0.192 came out a hair above 733 in floating point. The pin order
+  tables then moved with the east column. Commit d699a1f rounds with a small allowance.
+* The partition pins' ramp limits, which the revised views carry (34 to 36 ps at SS), were met at
+  the start of the last ECO round but for eight pins behind the fast round's hold buffers. The
+  round repaired those, and one other pin came out at 36.0 ps after routing, since the round sizes
+  new wires by wire load models with a 10% margin. The top's ECO round now keeps 25%.
+
+Own checks on top run 17: scan shift PASS (16 chains), floorplan PASS, four-state PASS, image
+check PASS. Flat timing passed at SS, where the stated drivers and loads close finding F1: the
+partition side of the spine inputs now leaves at least 45.5 ps of its 222 ps share. At FF the
+north row's band inputs still miss their top hold share by 0.2 to 2.1 ps, although the second
+port buffer moved them from -5.3 ps (top run 16). Worst per group and orientation::
+
+   corner  group              or   setup  top    partition  hold   top hold  partition hold  ramp
+   SS      band input         R0   121.8   21.5  100.3       72.6    3.5      66.6            52.4
+   SS      band input         MY   158.8   39.7  103.8       70.7    1.8      66.6           112.6
+   SS      spine to partition R0   304.7  252.2   47.9      133.6   58.9      55.2             3.9
+   SS      spine to partition MY   302.9  234.0   45.5      164.1   78.1      55.0             9.5
+   SS      partition to spine R0   592.6  571.2   16.1       43.8   43.8      60.6             -
+   SS      partition to spine MY   594.9  570.9   18.1       48.5   48.5      61.4             -
+   FF      band input         R0   281.0   77.0  204.0       20.4   -0.4      19.2           123.2
+   FF      band input         MY   301.8   86.5  208.9       18.5   -2.1      19.1           167.8
+   FF      spine to partition R0   586.5  445.5  133.6       60.0   33.3      20.6            14.1
+   FF      spine to partition MY   579.5  443.6  133.8       66.3   40.1      20.3            13.9
+   FF      partition to spine R0   711.3  593.0  114.2       17.8   17.8      29.4             -
+   FF      partition to spine MY   711.5  593.0  114.7       23.6   23.6      29.6             -
+
+Setup and hold are the crossing's slack, the next columns each level's slack against its
+share, and the last the ramp's slack against its budget at the partition pin.
+
+Commit d3acdde: partition run 16
+--------------------------------
+
+Partition run 16 gave SIGNOFF PASS (setup +5.8 ps at SS, hold +10.6 ps at FF, clock slew 59.7 ps
+at TT, IR drop 0.35%, 42.25 mW), and ``signoff run --release`` on it passed too (29 items). Its
+top was stopped once top run 17 had shown the die fault, which it shared.
