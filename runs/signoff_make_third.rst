@@ -1,8 +1,8 @@
 make signoff on the revised band plan
 =====================================
 
-Two clean checkouts of the revised band plan ran ``make signoff``. Neither signed the block off,
-and each failure has its fix in a later commit.
+Two clean checkouts of the revised band plan ran ``make signoff``, and a top was built on the
+last one's partition in the working copy. None signed the block off.
 
 Commit 11f142d: partition run 15, top run 17
 --------------------------------------------
@@ -61,3 +61,44 @@ Commit d3acdde: partition run 16
 Partition run 16 gave SIGNOFF PASS (setup +5.8 ps at SS, hold +10.6 ps at FF, clock slew 59.7 ps
 at TT, IR drop 0.35%, 42.25 mW), and ``signoff run --release`` on it passed too (29 items). Its
 top was stopped once top run 17 had shown the die fault, which it shared.
+
+Commit d699a1f: top run 19
+--------------------------
+
+Top run 19 was built in the working copy from commit d699a1f on partition run 16's views (the
+clean run of that commit gave the same partition, with every sign-off figure equal, and had not
+reached its top when this was written). Its sign-off passed 29 items: setup +11.8 ps at SS, hold
++5.8 ps (func) and +5.4 ps (shift) at FF, port skew 24.9 ps, clock slew 32.2 ps, IR drop 1.16%,
+176.3 mW, the die area goal (61,771 um2) and the rebuilt pin orders. It failed::
+
+   fail slew/func/SS: 1 pins over; worst u_band1/cfg_tone_upper[10] 0.04353 ns (at most 0.0347)
+   fail cell_area_um2: 3655.3, recorded as 3549.4 (within 71)
+
+The second line only compares with runs/signoff.csv, which this run, made without
+``--record``, did not write. The first is the ramp limit again, now 8.8 ps over, on a net that
+was clean when the last ECO round started. That round's slew repair put a wire repeater
+(``wire7251``, BUFx2 in SLVT) between the spine's BUFx24 and the partition pin, sized by wire
+load models, since the incremental global route gives the repair no parasitics of its own. The
+25% margin does not reach such a net. The next fix must judge the ECO's new nets on routed
+parasitics, or keep weak repeaters off partition pins.
+
+Flat timing, worst per group and orientation::
+
+   corner  group              or   setup  top    partition  hold   top hold  partition hold  ramp
+   SS      band input         R0   116.3   19.2   96.6       63.9   -1.1      64.8            57.7
+   SS      band input         MY   127.3   24.6  100.1       64.0   -1.2      64.9            68.4
+   SS      spine to partition R0   290.7  240.8   47.5      161.6   71.6      55.2            -3.8
+   SS      spine to partition MY   242.7  193.5   49.2      123.7   50.5      54.4            11.5
+   SS      partition to spine R0   590.8  568.0   14.3       34.9   34.9      59.7             -
+   SS      partition to spine MY   597.6  568.1   15.0       34.9   34.9      59.3             -
+   FF      band input         R0   277.3   75.7  201.6       13.8   -4.4      18.1           127.7
+   FF      band input         MY   284.6   78.8  204.6       13.9   -4.4      18.2           135.5
+   FF      spine to partition R0   576.7  438.5  135.0       65.2   33.1      21.8            15.0
+   FF      spine to partition MY   547.9  410.2  135.0       33.5   11.2      21.4            25.4
+   FF      partition to spine R0   706.2  590.5  112.4       17.6   17.6      28.2             -
+   FF      partition to spine MY   709.7  588.2  112.7       21.1   21.1      28.2             -
+
+The partition side of every spine input stays at least 47.5 ps inside its share, so F1 holds on
+a second build. The north row's top hold share moved the other way from top run 17 (-4.4 ps at
+FF against -2.1), so one buffer in the strip is not a margin that survives a rebuild. Scan shift
+passed through all 16 chains.
