@@ -48,3 +48,25 @@ clock arrives 34 ps after the reference register's::
 The configuration inputs thus set both ends of the partition's window: the gated register's
 clock moves against the reference in opposite directions at SS and FF, and the hold buffers
 that FF needs are paid for at SS.
+
+Top run 19 (working copy of d699a1f)
+------------------------------------
+
+Setup at SS, +11.8 ps. A landing register of band 0's output into the first adder stage of
+``brc_band_sum``, whose carry chain maps to eleven MAJ cells. The launch register sits behind
+five clock delay buffers that balance the free leaves against the gated ones::
+
+   Startpoint: u_spine/u_band_sum/land_data_b0[80]$_DFF_P_
+        1    0.6750    0.0100    0.0263    0.2991 ^ clock_delay4869/Y (BUFx2_ASAP7_75t_L)
+       24   14.9717    0.0332    0.0362    0.4296 ^ clkbuf_leaf_7_clk/Y (BUFx8_ASAP7_75t_L)
+        2   10.5572    0.1146    0.1131    0.5466 v u_spine/u_band_sum/land_data_b0[80]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        2   20.3317    0.0758    0.0659    0.6124 v place3903/Y (BUFx3_ASAP7_75t_L)
+        2    2.2018    0.0260    0.1022    0.7146 v _25695_/Y (MAJx2_ASAP7_75t_R)
+        ...  nine more MAJx2 stages, 31 to 52 ps each
+        1    0.6561    0.0150    0.0445    1.1880 v _25705_/Y (MAJx2_ASAP7_75t_R)
+                                           1.1881   data arrival time
+                                           0.0118   slack (MET)
+
+Hold at FF, +5.4 ps in shift and +5.8 ps in ``func``, from ``scan_in[10]`` to the scan input of a
+CORDIC register (``u_spine/u_cordic/g_iteration[5].g_y.y_q[6]``). The chain head's input delay is
+counted from the mean clock arrival, and the register's branch is one of the earliest.
