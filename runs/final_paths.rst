@@ -68,5 +68,4 @@ five clock delay buffers that balance the free leaves against the gated ones::
                                            0.0118   slack (MET)
 
 Hold at FF, +5.4 ps in shift and +5.8 ps in ``func``, from ``scan_in[10]`` to the scan input of a
-CORDIC register (``u_spine/u_cordic/g_iteration[5].g_y.y_q[6]``). The chain head's input delay is
-counted from the mean clock arrival, and the register's branch is one of the earliest.
+CORDIC register (``u_spine/u_cordic/g_iteration[5].g_y.y_q[6]``), the head of a top chain.
