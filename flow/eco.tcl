@@ -27,7 +27,13 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 global_route -start_incremental
 if {$stage eq "eco"} {
+  # The repair sizes its new wires by wire load models. At the top a BUFx2 repeater that it put
+  # before a partition pin reached 43.5 ps against the pin's 34.7 ps ramp limit once routed (top
+  # run 19), so its repeaters there start at BUFx4.
+  set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+  if {$level eq "TOP"} { set_dont_use $weak_buffers }
   repair_design -slew_margin $::env(SLEW_MARGIN_ECO_$level)
+  if {$level eq "TOP"} { unset_dont_use $weak_buffers }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
