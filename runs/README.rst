@@ -551,6 +551,15 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,590
      - signoff_make_third
+   * - brc_top 20
+     - last ECO round again, sign-off
+     - +11.8
+     - 0.0
+     - +5.8
+     - 0
+     - 0 (sign-off)
+     - 56,590
+     - signoff_make_third
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -587,4 +596,5 @@ Partition run 14 and top run 16 were built by ``make signoff`` at 5359a7e, the f
 and partition run 16 at d3acdde, both on the revised band plan (signoff_make_third). Top run 17's
 die came out 0.192 um wider than the outline, so its figures are not the design's. Top run 19 was
 built in the working copy from commit d699a1f on partition run 16, which that commit's own
-``make signoff`` rebuilt with equal figures.
+``make signoff`` rebuilt with equal figures. Top run 20 repeats top run 19's last ECO round with
+the repeaters of commit 51b9611.

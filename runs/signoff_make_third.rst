@@ -102,3 +102,24 @@ The partition side of every spine input stays at least 47.5 ps inside its share,
 a second build. The north row's top hold share moved the other way from top run 17 (-4.4 ps at
 FF against -2.1), so one buffer in the strip is not a margin that survives a rebuild. Scan shift
 passed through all 16 chains.
+
+Top run 20: the last ECO round again
+------------------------------------
+
+Top run 20 repeats top run 19's last slow ECO round, fill and final stages on run 19's database,
+with BUFx2 and BUFx3 kept out of that round's slew repair at the top (commit 51b9611). The round
+found the same 13 slew violations and inserted 15 buffers, and every partition pin then met its
+ramp limit: sign-off's electrical check passed, and flat timing's ramp column is positive
+everywhere (9.7 ps worst at SS). Setup stayed at +11.8 ps at SS. The first ECO round, which also
+repairs slew, has not run with the change; a clean ``make signoff`` of 51b9611 will.
+
+Its sign-off run, made before the pending row was dropped and without ``--record``, passed 29
+items (setup +11.8 ps, hold +5.8 ps in ``func`` and +6.2 ps in shift at FF, port skew 24.9 ps,
+clock slew 32.2 ps, IR drop 1.16%, DRC, LVS, equivalence, gate simulation, the die area goal and
+the rebuilt pin orders) and failed only on those two::
+
+   fail pending/*: nothing fails under the pending row brc_top:electrical: remove the row
+   fail cell_area_um2: 3655.9, recorded as 3549.4 (within 71)
+
+Flat timing on top run 20 fails only on the north row's top hold share, -1.2 ps at SS and
+-4.6 ps at FF.
