@@ -15,8 +15,13 @@ buffer_ports
 # NORTH ROW DELAY
 # The north row's band pins lie right under the port strip, so a band input's path to them is its
 # port buffer alone, shorter than the hold budget needs: in flat timing of top run 15 the top's hold
-# share there was -2.6 ps at FF and -4.8 ps at SS. Each of these inputs gets a second buffer in the
-# strip, about 10 ps at FF and 18 ps at SS.
+# share there was -2.6 ps at FF and -4.8 ps at SS. A second buffer in the strip (about 10 ps at FF
+# and 18 ps at SS) left it at -2.1 ps (top run 17) and -4.6 ps (top run 20) at FF: the path needs
+# about 25 ps at FF, and the partitions' mean clock moves by about 3 ps between builds. Each of
+# these inputs therefore gets a chain of three buffers in the strip behind its port buffer, for
+# about +15 ps of hold share at FF. At SS they cost about 54 ps of the top's setup share, which had
+# 87 ps to spare on top run 20.
+set north_delay_buffers 3
 if {$::env(DESIGN) eq "brc_top"} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -33,13 +38,16 @@ if {$::env(DESIGN) eq "brc_top"} {
         if {[[$inst getMaster] getName] eq "brc_band" && [lindex [$inst getLocation] 1] > $middle} { set north 1 }
       }
       if {!$north} continue
+      # Each insertion puts the new buffer between the net's driver and the partition pin.
       lassign [$buffer getLocation] x y
-      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name north_delay_$delayed \
-        -net_name north_delay_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      for {set k 0} {$k < $north_delay_buffers} {incr k} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name north_delay_${k}_$delayed \
+          -net_name north_delay_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      }
       incr delayed
     }
   }
-  puts "north row band inputs: $delayed delay buffers"
+  puts "north row band inputs: $delayed inputs with $north_delay_buffers delay buffers each"
 }
 
 # REPAIR AND LEGALIZATION
