@@ -157,10 +157,13 @@ earlier than the partition's mean clock arrival. The early arrival lies about 15
 25 ps (SS) before the mean, so that path needs about that much delay. The north row's pins lie
 right under the port strip, and in top run 15 the path there was the port buffer alone
 (``BUFx2_ASAP7_75t_L``, 10.3 ps at FF and 18.1 ps at SS), so the top's hold share came out at
--2.6 ps (FF) and -4.8 ps (SS). The south row's M7 wires gave it at least +4.7 ps (FF). The
-top's placement now puts a second buffer in the strip behind the port buffer of every band
-input of the north row, which adds about 10 ps at FF and 18 ps at SS. Its setup share there was
-480.7 ps of 550 ps at SS.
+-2.6 ps (FF) and -4.8 ps (SS). The south row's M7 wires gave it at least +4.7 ps (FF). A second
+buffer in the strip behind the port buffer left the share at -2.1 ps (FF, top run 17) and
+-4.6 ps (FF, top run 20): the early arrival lay 25 ps (FF) before the north row's mean, and
+the partitions' mean clock arrival moved by about 3 ps between builds. The top's placement
+now puts a chain of three ``BUFx2_ASAP7_75t_L`` in the strip behind the port buffer of every
+band input of the north row. On top run 21 the top's hold share there is +15.1 ps (FF) and
++32.8 ps (SS), and its setup share 507.2 ps of 550 ps at SS.
 
 Orientation
 -----------

@@ -50,6 +50,53 @@ if {$::env(DESIGN) eq "brc_top"} {
   puts "north row band inputs: $delayed inputs with $north_delay_buffers delay buffers each"
 }
 
+# PARTITION PIN BUFFERS
+# The partition is timed with a BUFx4_ASAP7_75t_L behind 10 fF on every spine-side input, and its
+# views carry the ramp that this gives at SS (about 35 ps) as the pin's limit. Repair met it only
+# by chance where a wire reached the pin from afar: on top run 21 the last ECO round put a BUFx4f
+# repeater next to its driver, 34 um from the pin of u_band1/cfg_tone_upper[10], which then saw
+# 35.6 ps against 34.7 ps. The top therefore drives every spine-side partition input that switches
+# from a BUFx4_ASAP7_75t_L of its own, placed at the pin outside the partition, as the budget
+# assumes. The band inputs on the partitions' north edges have a ramp budget of their own, and the
+# clock pins have their own buffers.
+if {$::env(DESIGN) eq "brc_top"} {
+  set pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "brc_band"} continue
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "clk" || [string match in_* $name]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied} continue
+      # One micron outside the partition's edge, on the side where the pin lies
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+      set dx [expr {$x - $centre_x}]
+      set dy [expr {$y - $centre_y}]
+      if {abs($dx) * ([$box yMax] - [$box yMin]) >= abs($dy) * ([$box xMax] - [$box xMin])} {
+        set x [expr {$dx > 0 ? [$box xMax] + $units : [$box xMin] - 2 * $units}]
+      } else {
+        set y [expr {$dy > 0 ? [$box yMax] + $units : [$box yMin] - 2 * $units}]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$name] \
+        -buffer_name pin_buffer_$pin_buffers -net_name pin_buffer_net \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      incr pin_buffers
+    }
+  }
+  puts "partition pin buffers: $pin_buffers"
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
