@@ -560,6 +560,78 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,590
      - signoff_make_third
+   * - brc_top 21
+     - ECO, three rounds, sign-off
+     - +12.4
+     - 0.0
+     - +4.5
+     - 0
+     - 0 (sign-off)
+     - 56,601
+     - signoff_make_fourth
+   * - brc_top 22
+     - ECO, three rounds, sign-off
+     - +5.8
+     - 0.0
+     - +7.6
+     - 0
+     - 0 (sign-off)
+     - 56,641
+     - signoff_make_fourth
+   * - brc_band 17
+     - ECO, sign-off
+     - +5.8
+     - 0.0
+     - +10.6
+     - 0
+     - 0 (sign-off)
+     - 7,116
+     - signoff_make_fourth
+   * - brc_top 23
+     - ECO, three rounds, sign-off
+     - +12.0
+     - 0.0
+     - +4.9
+     - 0
+     - 0 (sign-off)
+     - 56,592
+     - signoff_make_fourth
+   * - brc_band 18
+     - ECO, sign-off
+     - +5.8
+     - 0.0
+     - +10.6
+     - 0
+     - 0 (sign-off)
+     - 7,116
+     - signoff_make_fourth
+   * - brc_top 24
+     - ECO, three rounds, sign-off
+     - +12.4
+     - 0.0
+     - +4.5
+     - 0
+     - 0 (sign-off)
+     - 56,601
+     - signoff_make_fourth
+   * - brc_band 19
+     - ECO, sign-off
+     - +5.8
+     - 0.0
+     - +10.6
+     - 0
+     - 0 (sign-off)
+     - 7,116
+     - signoff_make_fourth
+   * - brc_top 25
+     - ECO, three rounds, sign-off
+     - +5.8
+     - 0.0
+     - +7.6
+     - 0
+     - 0 (sign-off)
+     - 56,641
+     - signoff_make_fourth
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -598,3 +670,9 @@ die came out 0.192 um wider than the outline, so its figures are not the design'
 built in the working copy from commit d699a1f on partition run 16, which that commit's own
 ``make signoff`` rebuilt with equal figures. Top run 20 repeats top run 19's last ECO round with
 the repeaters of commit 51b9611.
+
+Top runs 21 and 22 were built in the working copy from commits 1f5e892 and 01d4a47 on partition
+run 16, from top run 20's globally placed database (signoff_make_fourth). Partition run 17 and top
+run 23 were built by ``make signoff`` at c15acb8, partition run 18 and top run 24 at 1f5e892, and
+partition run 19 and top run 25 at 01d4a47. Partition runs 17 to 19 repeat partition run 16's
+figures, top run 24 repeats top run 21's and top run 25 top run 22's.

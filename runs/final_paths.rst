@@ -4,7 +4,7 @@ Worst paths of the last sign-off runs
 Excerpts of sign-off's own reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
 times in ns, clock tree lines shortened to the leaf.
 
-Partition run 16 (make signoff at d3acdde)
+Partition run 19 (make signoff at 01d4a47)
 ------------------------------------------
 
 Setup at SS, +5.8 ps. A configuration input into the correlator's tone word register, whose
@@ -49,23 +49,46 @@ The configuration inputs thus set both ends of the partition's window: the gated
 clock moves against the reference in opposite directions at SS and FF, and the hold buffers
 that FF needs are paid for at SS.
 
-Top run 19 (working copy of d699a1f)
+Top run 25 (make signoff at 01d4a47)
 ------------------------------------
 
-Setup at SS, +11.8 ps. A landing register of band 0's output into the first adder stage of
-``brc_band_sum``, whose carry chain maps to eleven MAJ cells. The launch register sits behind
-five clock delay buffers that balance the free leaves against the gated ones::
+Setup at SS, +5.8 ps. The integral gain's shadow register into the first carry-save stage of
+the loop filter (``sum_ki_1``), through one NOR and eleven XOR and XNOR cells of the product
+rows. The launch register is clocked through the shadow's loop gate, 146.5 ps after the capture
+register behind the loop filter's stage gate::
 
-   Startpoint: u_spine/u_band_sum/land_data_b0[80]$_DFF_P_
-        1    0.6750    0.0100    0.0263    0.2991 ^ clock_delay4869/Y (BUFx2_ASAP7_75t_L)
-       24   14.9717    0.0332    0.0362    0.4296 ^ clkbuf_leaf_7_clk/Y (BUFx8_ASAP7_75t_L)
-        2   10.5572    0.1146    0.1131    0.5466 v u_spine/u_band_sum/land_data_b0[80]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        2   20.3317    0.0758    0.0659    0.6124 v place3903/Y (BUFx3_ASAP7_75t_L)
-        2    2.2018    0.0260    0.1022    0.7146 v _25695_/Y (MAJx2_ASAP7_75t_R)
-        ...  nine more MAJx2 stages, 31 to 52 ps each
-        1    0.6561    0.0150    0.0445    1.1880 v _25705_/Y (MAJx2_ASAP7_75t_R)
-                                           1.1881   data arrival time
-                                           0.0118   slack (MET)
+   Startpoint: u_spine/u_shadow/shadow_gain_ki[11]$_SDFF_PN0_
+   Endpoint: u_spine/u_loop_filter/sum_ki_1[19]$_DFF_P_
+        1    1.5381    0.0142    0.0231    0.3336 ^ u_spine/u_shadow/u_loop_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+        8    9.7101    0.0244    0.0425    0.4731 ^ clock_relay5245/Y (BUFx8_ASAP7_75t_L)
+        6   27.5899    0.1035    0.0750    0.5488 ^ u_spine/u_shadow/shadow_gain_ki[11]$_SDFF_PN0_/QN (SDFHx4_ASAP7_75t_L)
+        2    2.0938    0.0728    0.0966    0.6453 v _32184_/Y (NOR2x1_ASAP7_75t_SL)
+        ...  ten more XNOR2 and XOR2 stages, 36 to 60 ps each
+        1    1.4379    0.0162    0.0362    1.1712 ^ _32496_/Y (XNOR2x2_ASAP7_75t_L)
+                                           1.1716   data arrival time
+        1    1.0655    0.0112    0.0189    1.1515 ^ u_spine/u_loop_filter/g_stage_gate[1].u_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+                       0.0214    0.0022    1.2161 ^ u_spine/u_loop_filter/sum_ki_1[19]$_DFF_P_/CLK
+                                -0.0270    1.1891   clock uncertainty
+                                 0.0118    1.2009   clock reconvergence pessimism
+                                -0.0234    1.1775   library setup time
+                                           0.0058   slack (MET)
 
-Hold at FF, +5.4 ps in shift and +5.8 ps in ``func``, from ``scan_in[10]`` to the scan input of a
-CORDIC register (``u_spine/u_cordic/g_iteration[5].g_y.y_q[6]``), the head of a top chain.
+Hold at FF, +7.6 ps in ``func`` and in ``shift``, from ``scan_in[1]`` at the minimum input delay
+of 0 to the scan input of the AXI divider's phase register, the head of top chain 1. That
+register's clock passes four delay buffers and arrives 33 ps after the reference register's, and
+two hold buffers cover the difference::
+
+   Startpoint: scan_in[1] (input port clocked by clk)
+   Endpoint: u_spine/u_clock_div/phase_q$_DFF_P_
+                       0.0148    0.0021    0.2090 ^ u_spine/u_cordic/stage_valid[1]$_SDFF_PN0_/CLK (reference)
+                                 0.0000    0.2090 v input external delay
+        1    0.6234    0.0063    0.0005    0.2095 v scan_in[1] (in)
+        1    0.5123    0.0047    0.0118    0.2212 v hold5697/Y (BUFx2_ASAP7_75t_R)
+        1    4.5031    0.0149    0.0132    0.2344 v input4290/Y (BUFx2_ASAP7_75t_L)
+        1    5.4837    0.0192    0.0227    0.2571 v hold5698/Y (BUFx2_ASAP7_75t_R)
+                                           0.2608   data arrival time
+        1    1.4188    0.0061    0.0142    0.2413 ^ clknet_leaf_9_clk_registers5360/Y (BUFx12_ASAP7_75t_L)
+                       0.0061    0.0002    0.2416 ^ u_spine/u_clock_div/phase_q$_DFF_P_/CLK
+                                 0.0080    0.2496   clock uncertainty
+                                 0.0037    0.2533   library hold time
+                                           0.0076   slack (MET)
