@@ -385,12 +385,12 @@ drivers and loads are no easier than the configuration's ``BUFx4_ASAP7_75t_L`` a
 ``band_id`` of every copy and ``phase_corr`` of ``u_band0`` are tied at the top and carry no
 path there.
 
-Flat timing of top run 15
--------------------------
+Flat timing of the final build
+------------------------------
 
-``make flat-timing`` on the partition's final ECO views and top run 15's final databases, with
-extracted parasitics and propagated clocks, before the ramp figures and the band input buffers
-above. Worst of each group over both orientations:
+``make flat-timing`` on the final databases of partition run 19 and top run 25, with extracted
+parasitics and propagated clocks. Worst of each group over both orientations and all four
+copies, as slack against each share:
 
 .. list-table::
    :header-rows: 1
@@ -398,76 +398,71 @@ above. Worst of each group over both orientations:
    * - Crossing
      - Corner
      - Setup slack (ps)
-     - Top's share, worst against budget (ps)
-     - Partition's share, worst against budget (ps)
+     - Top's setup share, slack (ps)
+     - Partition's setup share, slack (ps)
      - Hold slack (ps)
      - Top's hold share (ps)
      - Partition's hold share (ps)
+     - Ramp against its budget, slack (ps)
    * - band inputs
      - SS
-     - 124.0
-     - 517.6 / 550.0
-     - 221.4 / 311.9
-     - 72.7
-     - -4.8
-     - 65.5
+     - 115.5
+     - 18.3
+     - 97.2
+     - 99.4
+     - 27.5
+     - 66.0
+     - 55.3
    * - spine to partition
      - SS
-     - 314.1
-     - 365.5 / 639.9
-     - 234.4 / 222.0
-     - 105.7
+     - 225.5
+     - 175.6
+     - 49.1
+     - 154.3
+     - 67.9
+     - 53.4
      - 18.8
-     - 75.8
    * - partition to spine
      - SS
-     - 584.3
-     - 76.6 / 639.9
-     - 214.5 / 222.0
-     - 53.8
-     - 53.8
-     - 59.5
+     - 592.2
+     - 563.8
+     - 15.1
+     - 31.0
+     - 31.0
+     - 60.1
+     - -
    * - band inputs
      - FF
-     - 285.2
-     - 462.2 / 550.0
-     - 114.5 / 311.9
-     - 23.2
-     - -2.6
-     - 18.7
+     - 278.7
+     - 76.5
+     - 202.2
+     - 35.4
+     - 15.9
+     - 19.0
+     - 127.6
    * - spine to partition
      - FF
-     - 553.8
-     - 215.1 / 639.9
-     - 110.9 / 222.0
-     - 33.4
-     - 0.6
-     - 25.6
+     - 541.5
+     - 403.3
+     - 134.7
+     - 50.2
+     - 23.7
+     - 20.7
+     - 28.7
    * - partition to spine
      - FF
-     - 707.5
-     - 52.0 / 639.9
-     - 110.4 / 222.0
-     - 28.1
-     - 28.1
-     - 28.5
+     - 707.3
+     - 588.9
+     - 113.1
+     - 17.6
+     - 17.6
+     - 28.8
+     - -
 
-The same databases re-timed with the new figures give these estimates of what the next build
-starts from. They are estimates because neither level was rebuilt:
-
-- The partition's sign-off timing with its new drivers and loads, on its final ECO database,
-  misses setup on spine-side inputs by up to 12.4 ps at SS (``cfg_nco_freq[9]``, 26 endpoints,
-  119.9 ps in all), since its input stages were sized for a 14 ps ramp. ``phase_corr`` misses by
-  9.8 ps and ``cfg_nco_phase`` by 5.4 ps. Hold is unchanged. The next partition build repairs
-  against these figures.
-- Flat timing with the ramp at every spine-side partition input held to 40 ps gives a worst
-  partition share of 200.4 ps on that crossing, 21.6 ps inside the budget, against 234.4 ps.
-- A trial of the top's placement step on top run 15's globally placed database, with views
-  that carry the limits, meets every one of them: the worst ramp at a spine-side partition pin
-  falls from 406.3 ps to 28.5 ps, after 903 repair buffers on 571 nets (92 on 54 before) and
-  0.14% more area, with setup and hold slack unchanged. The north row's second buffers add
-  16.8 to 18.7 ps at SS to the port-to-pin path, and the port buffer's 10.3 ps at FF suggests
-  about 10 ps there, which would leave the top's hold share near +7 ps (FF) and +13 ps (SS).
+Top run 15, before the drivers and loads of the budget above were stated and before the north
+row's delay chain, missed two shares: the partition's side of the spine inputs took 234.4 ps of
+its 222 ps at SS (F1), and the top's hold share of the north row's band inputs was -4.8 ps at SS
+and -2.6 ps at FF (F2). Each run record from then on gives the flat timing of its build.
 
 AXI4-Lite timing at the block boundary
 --------------------------------------

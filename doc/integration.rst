@@ -9,13 +9,14 @@ over AXI4-Lite on its west edge. What the block does at its ports is in the Gaya
 interface, and the arithmetic and timing behind it in the Gayageum-BRC specification. These
 notes give what the chip needs to place, clock, constrain, supply and test it.
 
-Unless a figure names another run, the figures below come from top run 15, built on partition
-run 12 before the band plan revision, and from their sign-off runs. The revision changed the
-halfbands' shifts and not the ports, pins, clocks or grid, and the figures of its own runs are in
-the README. Top run 15 was built in the working copy, not yet from a
-clean checkout. ``brc_top`` gives SIGNOFF PASS on it (setup +11.2 ps at SS, hold +8.0 ps at FF)
-and ``brc_band`` on partition run 12 (setup +9.5 ps, hold +9.9 ps), but the block is not signed
-off: a clean ``make signoff`` and two shares of the flat timing are still open.
+Unless a figure names another run, the figures below come from partition run 19 and top run 25,
+which ``make signoff`` built from a clean checkout of commit 01d4a47, and from their sign-off
+runs. ``brc_band`` gives SIGNOFF PASS on partition run 19 (setup +5.8 ps at SS, hold +10.6 ps at
+FF) and ``brc_top`` on top run 25 (setup +5.8 ps at SS, hold +7.6 ps at FF). The own checks of
+that ``make signoff`` (scan shift, flat timing, floorplan, four-state simulation and images)
+passed as well. A few figures come from top run 15 and partition run 12, an earlier build made
+before the band plan revision, and name their run. The revision changed the halfbands' shifts
+and not the ports, pins, clocks or grid.
 
 Band plan
 ---------
@@ -157,7 +158,7 @@ the rate of ``clk`` and is synchronous to it, so the chip must supply the phase:
   budget. The reasoning is in the Partition port budgets document, section AXI4-Lite timing at
   the block boundary.
 
-Sign-off of top run 15 measured the mean clock arrival at the spine's registers, counted from
+Sign-off of top run 25 measured the mean clock arrival at the spine's registers, counted from
 the ``clk`` pin:
 
 .. list-table::
@@ -168,17 +169,17 @@ the ``clk`` pin:
      - TT (ps)
      - FF (ps)
    * - ``clk``, ``func``
-     - 365.1
-     - 274.1
-     - 222.7
+     - 365.7
+     - 274.7
+     - 222.9
    * - ``axi_clk``, ``func``
-     - 392.0
-     - 299.4
-     - 247.2
+     - 373.4
+     - 281.9
+     - 230.4
    * - ``clk``, ``shift``
-     - 369.3
-     - 278.1
-     - 226.6
+     - 366.9
+     - 275.8
+     - 224.1
 
 Port timing
 -----------
@@ -283,7 +284,7 @@ chain passes from the spine's clock tree into the partition's.
   below.
 
 ``scripts/scan_shift.py`` shifted a pattern through every chain of the final netlists of
-partition run 12 and top run 15 (1,677 shift cycles), and every chain returned it:
+partition run 19 and top run 25 (1,666 shift cycles), and every chain returned it:
 
 .. list-table::
    :header-rows: 1
@@ -294,27 +295,27 @@ partition run 12 and top run 15 (1,677 shift cycles), and every chain returned i
      - Length
      - Polarity
    * - 0, 1, 2, 3
-     - 217, 217, 217, 217
+     - 199, 200, 199, 200
      - 1057, 1058, 1057, 1058
-     - 1274, 1275, 1274, 1275
-     - true, inverting, true, inverting
+     - 1256, 1258, 1256, 1258
+     - all true
    * - 4, 5, 6, 7
-     - 234, 235, 234, 235
+     - 246, 247, 246, 247
      - 1057, 1058, 1057, 1058
-     - 1291, 1293, 1291, 1293
+     - 1303, 1305, 1303, 1305
      - all inverting
    * - 8, 9, 10, 11
-     - 208, 208, 208, 209
+     - 225, 225, 225, 226
      - 1057, 1058, 1057, 1058
-     - 1265, 1266, 1265, 1267
-     - inverting, true, inverting, inverting
+     - 1282, 1283, 1282, 1284
+     - true, inverting, true, true
    * - 12, 13, 14, 15
-     - 299, 299, 299, 299
+     - 287, 288, 287, 288
      - 1057, 1058, 1057, 1058
-     - 1356, 1357, 1356, 1357
-     - true, inverting, true, inverting
+     - 1344, 1346, 1344, 1346
+     - all true
 
-The longest chain has 1,357 flops, 13.57 us of shift at 100 MHz.
+The longest chain has 1,346 flops, 13.46 us of shift at 100 MHz.
 
 Power
 -----
@@ -328,7 +329,7 @@ The 3% static drop per rail is the block's own, counted from its M7 supply pins.
 between the levels, since their drops add: 1.5% for the top grid down to the partitions' M5 pins
 and 1.5% inside each partition from those pins. The partition's analysis counts every bank as
 active at 3 mW, and the top's takes each partition at its power at the workload in partition
-run 12's sign-off (41.55 mW).
+run 19's sign-off (42.25 mW).
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +340,19 @@ run 12's sign-off (41.55 mW).
      - Run
    * - top grid, M7 pins to the partitions' pins
      - 1.5%
-     - 1.14% (7.96 mV)
-     - sign-off of top run 15
+     - 1.16% (8.09 mV)
+     - sign-off of top run 25
    * - partition grid, M5 pins to the cells
      - 1.5%
-     - 0.33%
-     - sign-off of partition run 12
+     - 0.35% (2.45 mV)
+     - sign-off of partition run 19
    * - block
      - 3%
-     - 1.47%
+     - 1.51%
      - sum of the two
 
 The drop in the chip's own grid up to the block's M7 pins is not part of this share. Sign-off of
-top run 15 gives 173.2 mW at the testbench workload, 166.2 mW of it in the four partitions.
+top run 25 gives 176.3 mW at the testbench workload, 169.0 mW of it in the four partitions.
 
 Chip tracks on M7
 -----------------
@@ -370,10 +371,10 @@ block has them at x = 255.656 - 0.192 * k um from its west edge.
   carry nothing of the block's.
 * ``make check-m7-reservation`` (``scripts/check_m7_reservation.py``) reads the built abstract and
   GDS and fails if any M7 shape or obstruction reaches within 48 nm of a kept track's centre.
-  On top run 15 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,292 in the
-  GDS, and none on a kept track. It failed, as it should, on a copy of the abstract with one M7
-  obstruction over the kept track at x = 100.048 um and on a copy of the GDS with one M7 wire on
-  that track.
+  On top run 25 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,364 in the
+  GDS, and none on a kept track. On top run 15 it failed, as it should, on a copy of the abstract
+  with one M7 obstruction over the kept track at x = 100.048 um and on a copy of the GDS with one
+  M7 wire on that track.
 
 Pins and keep-outs
 ------------------
@@ -387,8 +388,9 @@ The pins lie on three edges:
   partition rows.
 
 The position of every pin is in the Gayageum-BRC pin orders, which ``make pin-orders`` generates
-from the final top database. The committed tables come from top run 15. Sign-off of the top
-compares them with the tables that ``make views`` last wrote to ``build/views``.
+from the final top database. The committed tables come from top run 15, and top run 25's
+``make views`` wrote the same tables. Sign-off of the top compares them with the tables that
+``make views`` last wrote to ``build/views``.
 
 The abstract states no halo. The block's cells and followpins stay inside a 1.08 um core margin,
 while its pins sit on the edge, and the kept M7 track at x = 0.016 um runs along the west edge
@@ -486,8 +488,8 @@ Notes on the models:
 
 We read top run 15's views back once in OpenSTA, outside ``make views``: the kit's SS libraries,
 ``fakeram7_256x32``, ``brc_band_slow.lib``, ``brc_top.v``, ``brc_top_func.sdc`` and
-``brc_top_slow.spef``. They gave setup +11.2 ps and hold +21.9 ps at SS, the figures of the top's
-sign-off at that corner.
+``brc_top_slow.spef``. They gave setup +11.2 ps and hold +21.9 ps at SS, the figures of top run
+15's sign-off at that corner.
 
 Abstract and flat figures
 -------------------------
@@ -495,14 +497,14 @@ Abstract and flat figures
 Figures of the top rest on the partitions' abstract and timing models wherever the top was timed
 or analysed alone, and we mark them as estimates for the partitions' part.
 
-* On the partition's models: the top's sign-off timing (setup +11.2 ps, hold +8.0 ps), the top's
-  own IR drop (1.14%, with each partition's current fed in at its centre line) and the top's
+* On the partition's models: the top's sign-off timing (setup +5.8 ps, hold +7.6 ps), the top's
+  own IR drop (1.16%, with each partition's current fed in at its centre line) and the top's
   Liberty models, whose arcs into and out of a partition come from the partition's model.
 * On the flat database: the flat timing across both levels (``make flat-timing`` on both final
-  netlists with their extracted SPEF, positive slack on every crossing and worst hold 23.2 ps,
-  with two budget shares over, as the README's open items list), the scan shift through every
-  chain, and the GDS with its M7 check.
+  netlists with their extracted SPEF, every crossing within its budget shares, worst setup slack
+  115.5 ps at SS and worst hold slack 17.6 ps at FF), the scan shift through every chain, and the
+  GDS with its M7 check.
 * On the top's own cells alone: the clock arrivals at the spine's registers and the M7 abstract.
-* On the partition's own database: the partition's sign-off figures and its IR drop (0.33%). Its
+* On the partition's own database: the partition's sign-off figures and its IR drop (0.35%). Its
   banks have a typical view alone, derated by 10% either way, so its bank paths are estimates as
   well.
