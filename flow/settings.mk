@@ -17,6 +17,13 @@ export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 export SLVT_SHARE_MAX := 0.28
+# The carry-save trees' full adders go onto the library's full-adder cell (flow/fa_map.py); empty
+# leaves them to ABC.
+export SYNTH_FULL_ADDER := FAx1_ASAP7_75t_L
+# With a required time in ps, flow/fa_map.py leaves to ABC the adders whose late input decides a
+# path that its coarse timing finds missing that time. 0 maps every adder: placement's repair then
+# closes the trees (see the record of the full-adder recovery).
+export SYNTH_ADDER_REQUIRED_PS := 0
 
 # FLOORPLAN
 # The outline was fixed at RTL freeze from the synthesized netlists at the partition's 54% and the

@@ -46,6 +46,30 @@ dfflibmap -liberty $flop_library {*}$dont_use_args
 opt
 setundef -zero
 
+# FULL ADDERS
+# ABC maps no cell with two outputs, so the carry-save trees' full adders are taken out first and
+# placed on the library's full-adder cell, whose outputs are both inverted. flow/fa_map.py chooses
+# for each adder whether the cell takes its inputs or their inverses, so that a tree's levels
+# alternate and inverters stand only at its edges. Half adders stay with ABC: the library's
+# half-adder cell is below x1 strength, and the don't-use list bars those.
+if {$::env(SYNTH_FULL_ADDER) ne ""} {
+  extract_fa -fa
+  opt_clean
+  set adders_before $::env(OUTPUT_DIR)/fa_extracted.json
+  set adders_after $::env(OUTPUT_DIR)/fa_mapped.json
+  select $design
+  write_json -selected $adders_before
+  select -clear
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  log [exec $python flow/fa_map.py $adders_before $adders_after \
+         --module $design --cell $::env(SYNTH_FULL_ADDER) --required $::env(SYNTH_ADDER_REQUIRED_PS) 2>@1]
+  delete $design
+  read_json $adders_after
+  hierarchy -top $design
+  file delete $adders_before $adders_after
+  opt_clean
+}
+
 set constraints $::env(OUTPUT_DIR)/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"
