@@ -37,9 +37,13 @@ proc ungated_tree_nets {root} {
   return $found
 }
 
-# Each detached pin joins the leaf net of the ungated tree whose nearest register is closest to it,
-# so that the macro is clocked with the registers around it.
+# Each detached pin is clocked beside the leaf net of the ungated tree whose nearest register is
+# closest to it, so that the macro is clocked with the registers around it. The pin gets a buffer of
+# its own, of the leaf buffer's kind and fed from the leaf buffer's input net, rather than a place on
+# the leaf net: a bank's clock pin on a leaf net gave that leaf's registers up to 59.7 ps of slew at
+# TT (partition run 19, limit 60), against at most 47 ps on every leaf net without a bank.
 proc attach_macro_clocks {block detached} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach item $detached {
     lassign $item iterm root
     lassign [$iterm getAvgXY] -> x y
@@ -58,9 +62,34 @@ proc attach_macro_clocks {block detached} {
       }
     }
     if {$best eq ""} { error "no register on the ungated tree of [$root getName]" }
-    $iterm connect $best
-    puts [format "macro clock: %s/clk on %s, nearest register %.1f um away" [[$iterm getInst] getName] \
-      [$best getName] [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+    set leaf_buffer ""
+    foreach candidate [$best getITerms] {
+      if {[$candidate isOutputSignal]} { set leaf_buffer [$candidate getInst] }
+    }
+    if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+      error "leaf net [$best getName] has no buffer driving it"
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name "[[$iterm getInst] getName]_clock_buffer"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    # Beside the pin, outside the macro; detailed placement legalises it.
+    set box [[$iterm getInst] getBBox]
+    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+      set bx [expr {[$box xMax] + 2 * $units}]
+    } else {
+      set bx [expr {[$box xMin] - 3 * $units}]
+    }
+    $buffer setLocation $bx [expr {$y - $units / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock: %s/clk on its own %s from %s, beside leaf %s, nearest register %.1f um away" \
+      [[$iterm getInst] getName] [[$leaf_buffer getMaster] getName] [$parent getName] [$best getName] \
+      [expr {$best_distance / double($units)}]]
   }
 }
 
@@ -378,4 +407,46 @@ proc split_long_clock_nets {block limit buffer} {
   }
   puts "long clock nets: $split nets over $limit um split in two or relayed, or trunk loads relayed"
   return $split
+}
+
+# CLOCK GATES
+# Each clock gate moves to the centre of the registers it clocks before the tree is built, so that
+# the tree builder drives the gated branch from where its registers are. Top run 25 had the
+# shadow's loop gate 14.5 um from the centre of its 114 registers, which spread over 74 x 37 um, and
+# several of the CORDIC's gates 45 to 71 um from theirs; the worst setup path launched 146 ps after
+# it captured. Gates named in skip keep their place. Legalized by the caller.
+proc place_clock_gates {block skip} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set skipped 0
+    foreach pattern $skip { if {[string match $pattern [$inst getName]]} { set skipped 1 } }
+    if {$skipped} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] -> x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs($x + $width / 2 - $cx) + abs($y + $height / 2 - $cy)}]
+    $inst setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+    set total [expr {$total + $distance / double($units)}]
+    incr moved
+  }
+  puts [format "clock gates: %d moved to their registers' centre, %.1f um on average" $moved \
+    [expr {$moved ? $total / $moved : 0.0}]]
+  return $moved
 }

@@ -19,6 +19,13 @@ set_wire_rc -clock -layer M5
 # registers. Their clock pins come off the clock net here and go back onto the register tree below.
 set macro_clocks [detach_macro_clocks $block]
 
+# CLOCK GATES
+# The divider's gate is left where it is: its input is re-tapped after the tree (retap_gate).
+if {$design eq "brc_top"} {
+  place_clock_gates $block {*u_clock_div*}
+  detailed_placement
+}
+
 # CLOCK TREE
 set level [expr {$design eq "brc_band" ? "BAND" : "TOP"}]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
