@@ -12,42 +12,48 @@ source flow/constraints.tcl
 # At the top, the band inputs' buffers find rows in the strip along the north edge.
 buffer_ports
 
-# NORTH ROW DELAY
+# BAND INPUT DELAY
+# The band inputs' hold budget asks the top for a minimum delay from the port to the partition pin.
 # The north row's band pins lie right under the port strip, so a band input's path to them is its
-# port buffer alone, shorter than the hold budget needs: in flat timing of top run 15 the top's hold
-# share there was -2.6 ps at FF and -4.8 ps at SS. A second buffer in the strip (about 10 ps at FF
-# and 18 ps at SS) left it at -2.1 ps (top run 17) and -4.6 ps (top run 20) at FF: the path needs
-# about 25 ps at FF, and the partitions' mean clock moves by about 3 ps between builds. Each of
-# these inputs therefore gets a chain of three buffers in the strip behind its port buffer, for
-# about +15 ps of hold share at FF. At SS they cost about 54 ps of the top's setup share, which had
-# 87 ps to spare on top run 20.
-set north_delay_buffers 3
+# port buffer alone: in flat timing of top run 15 the top's hold share there was -2.6 ps at FF. A
+# chain of three BUFx2 in the strip behind each port buffer gave +15.9 ps at FF on top run 25, with
+# the port delays counted from the mean clock of all registers. Counted from the spine's registers'
+# mean, the reference that the integration notes give the chip and that the top's sign-off uses,
+# 18 ps earlier at FF, the same build gives -1.1 ps at FF in the north row and -0.9 ps in the south
+# row, whose inputs run from the strip over the north row on M7. One BUFx2 adds about 8 ps at FF
+# and 18 ps at SS, where the top's setup share of the band inputs has 42 ps to spare on that
+# reference. The north row's inputs therefore get four buffers, the south row's one.
+set band_delay_buffers {north 4 south 1}
 if {$::env(DESIGN) eq "brc_top"} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-  set delayed 0
+  set delayed {north 0 south 0}
   foreach bterm [$block getBTerms] {
     if {![string match band* [$bterm getName]]} continue
     foreach port_load [[$bterm getNet] getITerms] {
       set buffer [$port_load getInst]
       set net [[$buffer findITerm Y] getNet]
-      set north 0
+      set row ""
       foreach load [$net getITerms] {
         set inst [$load getInst]
-        if {[[$inst getMaster] getName] eq "brc_band" && [lindex [$inst getLocation] 1] > $middle} { set north 1 }
+        if {[[$inst getMaster] getName] ne "brc_band"} continue
+        set row [expr {[lindex [$inst getLocation] 1] > $middle ? "north" : "south"}]
       }
-      if {!$north} continue
+      if {$row eq ""} continue
       # Each insertion puts the new buffer between the net's driver and the partition pin.
       lassign [$buffer getLocation] x y
-      for {set k 0} {$k < $north_delay_buffers} {incr k} {
-        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name north_delay_${k}_$delayed \
-          -net_name north_delay_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      for {set k 0} {$k < [dict get $band_delay_buffers $row]} {incr k} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+          -buffer_name ${row}_delay_${k}_[dict get $delayed $row] -net_name ${row}_delay_net \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
       }
-      incr delayed
+      dict incr delayed $row
     }
   }
-  puts "north row band inputs: $delayed inputs with $north_delay_buffers delay buffers each"
+  dict for {row count} $delayed {
+    puts "$row row band inputs: $count inputs with [dict get $band_delay_buffers $row] delay buffers each"
+  }
 }
 
 # PARTITION PIN BUFFERS

@@ -134,10 +134,62 @@ foreach {copy orientation} $copies {
 }
 
 # CONSTRAINTS
+# The top's port delays count from the mean clock arrival at the spine's registers: the integration
+# notes give the chip that reference, and the top's own sign-off, which reads the partitions as
+# timing views, measures it so. Read flat, the SDC's at_mean_arrival would take the partitions'
+# registers into the mean too, which top run 25 clocks 18 to 25 ps later at SS. The SDC is
+# therefore read here with each at_mean_arrival replaced by spine_mean_arrival, which leaves out
+# every register inside a partition and otherwise chooses the reference pin as at_mean_arrival
+# does: the register clocked on the rising edge nearest the mean.
+proc spine_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return [list -clock $name] }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match u_band*/* [get_full_name $pin]]} continue
+    lappend times [lindex $corners 1]
+  }
+  if {![llength $times]} {
+    fail "no spine register on $name"
+    return [list -clock $name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set all [lindex [dict values $means] 0]
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[string match u_band*/* [get_full_name $pin]]} continue
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    lappend ranked [list [expr {abs([lindex [dict get $rising $name] 1] - $mean)}] [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "every spine register on $name is clocked inverted"
+    return [list -clock $name]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "Reference of the top's port delays on %s: %s, spine registers' mean %.1f ps, all registers' %.1f ps" \
+    $name $label [expr {$mean * 1e12}] [expr {$all * 1e12}]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set replaced [regsub -all {\[at_mean_arrival } $text {[spine_mean_arrival } text]
+  if {$replaced == 0} {
+    fail "no at_mean_arrival in $sdc"
+  }
+  set flat_sdc [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] flat_timing_[pid].sdc]
+  set handle [open $flat_sdc w]
+  puts -nonewline $handle $text
+  close $handle
+  read_sdc $flat_sdc
+  file delete $flat_sdc
+} else {
+  read_sdc $sdc
 }
-read_sdc $sdc
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
