@@ -59,10 +59,21 @@ flat-timing-slow flat-timing-fast: flat-timing-%: $(CHECK_BAND_NETLIST) $(CHECK_
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1; \
 	  status=$$?; grep -v '^Warning' $(CHECKS)/flat/$*.log; exit $$status
 
+# SLVT SHARE OF THE FINAL NETLISTS
+# The repairs after placement and the ECO rounds may swap gates to SLVT, so the share that counts
+# is the one of each level's final netlist.
+.PHONY: vt-share
+vt-share: $(CHECK_BAND)/final.v $(CHECK_TOP)/final.v
+	@mkdir -p $(CHECKS)
+	tclsh scripts/vt_share.tcl $(CHECK_BAND)/final.v $(SLVT_SHARE_MAX) > $(CHECKS)/vt_share.log 2>&1; band=$$?; \
+	  tclsh scripts/vt_share.tcl $(CHECK_TOP)/final.v $(SLVT_SHARE_MAX) >> $(CHECKS)/vt_share.log 2>&1; top=$$?; \
+	  cat $(CHECKS)/vt_share.log; [ $$band -eq 0 ] && [ $$top -eq 0 ]
+
 # SIGN-OFF
 # Every level from the checkout to GDS, each ECO included, then the hand-off views, the command on each
 # level and the own checks on the final databases. A failed step does not stop the later ones: each step's result is
-# written to build/signoff/steps.txt, and the target fails at the end if any step failed.
+# written to build/signoff/steps.txt, and the target fails at the end if any step failed. The partition's sign-off
+# (eight threads) runs beside the top's flow (four).
 SIGNOFF_STEPS := build/signoff/steps.txt
 SIGNOFF_FINAL := CHECK_BAND=$(BAND_FINAL) CHECK_TOP=$(TOP)/eco \
   CHECK_BAND_STITCH=$(BAND)/global_place.log CHECK_TOP_STITCH=$(TOP)/global_place.log
@@ -73,10 +84,11 @@ signoff:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_STEPS)
 	@$(call step,band-eco,$(MAKE) band-eco)
-	@$(call step,signoff-brc_band,signoff run signoff/brc_band.toml -j 8 --record -D layout=$(BAND_FINAL) --out build/signoff/brc_band > build/signoff/brc_band.log 2>&1)
-	@$(call step,top-eco,$(MAKE) top-eco)
+	@$(call step,signoff-brc_band,signoff run signoff/brc_band.toml -j 8 --record -D layout=$(BAND_FINAL) --out build/signoff/brc_band > build/signoff/brc_band.log 2>&1) & \
+	  band=$$!; $(call step,top-eco,$(MAKE) top-eco); wait $$band
 	@$(call step,views,$(MAKE) views)
 	@$(call step,signoff-brc_top,signoff run signoff/brc_top.toml -j 8 --record -D band=$(BAND_FINAL) -D layout=$(TOP)/eco --out build/signoff/brc_top > build/signoff/brc_top.log 2>&1)
+	@$(call step,vt-share,$(MAKE) $(SIGNOFF_FINAL) vt-share)
 	@$(call step,scan-shift,$(MAKE) $(SIGNOFF_FINAL) scan-shift)
 	@$(call step,flat-timing,$(MAKE) -k $(SIGNOFF_FINAL) flat-timing)
 	@$(call step,check-floorplan,$(MAKE) check-floorplan)

@@ -7,7 +7,8 @@ if {[info exists ::argv] && [llength $::argv] == 2} {
 }
 
 # COUNT BY FLAVOUR
-# Tap cells count as cells of their flavour, macros and hardened partitions not at all.
+# Tap cells count as cells of their flavour in a database; a netlist that OpenROAD writes holds none.
+# Macros and hardened partitions count not at all.
 set counts [dict create L 0 R 0 SL 0]
 if {[file extension $input] eq ".odb"} {
   read_db $input
@@ -17,7 +18,9 @@ if {[file extension $input] eq ".odb"} {
 } else {
   set handle [open $input]
   while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*\w+_ASAP7_75t_(SL|L|R)\s+\S+\s*\($} $line -> flavour]} { dict incr counts $flavour }
+    # Yosys ends an instance's first line at the parenthesis, OpenROAD's write_verilog puts the
+    # first pin there too.
+    if {[regexp {^\s*\w+_ASAP7_75t_(SL|L|R)\s+\S+\s*\(} $line -> flavour]} { dict incr counts $flavour }
   }
   close $handle
 }
