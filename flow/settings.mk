@@ -13,7 +13,10 @@ export SYNTH_CORNER := SS
 export SYNTH_CLOCK_PS := 889
 export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 # Synthesis keeps scan flops and clock gates out of mapping. Placement may size the scan flops, but
-# keeps them LVT.
+# keeps them LVT. The platform's stock list bars every cell below x1 strength (*xp*, *x1p*), the
+# half-adder HAxp5 with them, and stays: with the full adders on FAx1 the partition places at 47%
+# of its fixed outline, so area gives no reason to take cells that drive less on the trees' paths,
+# which set the clock, and whose pin access on M1 and M2 was not tried at this density.
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 export SLVT_SHARE_MAX := 0.28
