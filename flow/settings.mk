@@ -5,8 +5,9 @@ export TMPDIR := /tmp
 
 # SYNTHESIS
 # The first threshold voltage listed gives the flip-flops, ties and clock buffers. Mapping uses LVT
-# and RVT, and placement may swap a gate to SLVT where a path needs it; the SLVT share is checked
-# after synthesis and after placement.
+# and RVT, and the repairs from placement on may swap a gate to SLVT where a path needs it; the
+# SLVT share is checked after synthesis, after placement and, in make signoff, on each level's final
+# netlist (make vt-share).
 export SYNTH_VT := L R
 export LIBRARY_VT := L R SL
 export SYNTH_CORNER := SS
