@@ -12,7 +12,8 @@ An adder in mode P that feeds one in mode N, or the reverse, needs no inverter b
 modes are chosen so that the carry-save trees alternate level by level and inverters stand only
 at the trees' edges: the first mode comes from each adder's depth in the tree, and single adders
 then change mode wherever that removes inverters. Inverters that are left stay generic gates, so
-that ABC can fold those at the trees' edges into the logic beside them.
+that ABC can fold those at the trees' edges into the logic beside them. Adders outside the trees,
+and optionally those on paths that a coarse timing finds too slow, go back to ABC as gates.
 
 Reads and writes Yosys JSON of one flattened module. Prints the counts, which the synthesis log
 keeps.
@@ -36,6 +37,8 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--cell", required=True, help="full-adder cell, pins A B CI CON SN")
     parser.add_argument("--passes", type=int, default=20)
+    parser.add_argument("--min-tree", type=int, default=1,
+                        help="adders in a tree of fewer adders stay with ABC")
     parser.add_argument("--required", type=float, default=0.0,
                         help="ps by which a register's input must settle; 0 maps every adder")
     args = parser.parse_args()
@@ -90,30 +93,41 @@ def main():
             sys.exit(f"fa_map: {name} has width {width}")
     index = {name: i for i, name in enumerate(adders)}
 
+    # TREES
+    # Adders that extract_fa finds outside the carry-save trees, alone or in pairs inside a
+    # carry-propagate adder, cut ABC's view of that adder. In the spine, 96 of the 473 adders lie in
+    # groups of one or two, and leaving them to ABC took the spine from 20,561 cells to 19,970. Only
+    # adders in a tree of at least --min-tree adders, joined by their sums and carries, go onto the
+    # cell.
+    small = small_trees(cells, adders, resolve, args.min_tree)
+
     # TIMING
     # The cell's sum is slower than two XOR gates are from their later input, so an adder whose late
     # input decides the path is left to ABC where the cell would miss the clock. A coarse static
     # timing of the generic netlist, in ps at the slow corner, finds them: each adder on a path that
     # would miss the required time with the cell is given to ABC instead where that makes its
-    # outputs settle sooner, and the timing is then run again. ABC gets such an adder as two XOR, two
-    # AND and one OR gate, and orders the XOR gates by arrival.
-    reverted = []
+    # outputs settle sooner, and the timing is then run again.
+    slow = []
     if args.required > 0:
-        reverted = choose_cells(module, cells, adders, args.required, args.passes)
-        for name in reverted:
-            old = cells.pop(name)["connections"]
-            a, b, c = old["A"][0], old["B"][0], old["C"][0]
-            half, both, late = new_bit(), new_bit(), new_bit()
-            for gate, kind, pins in (("sum0", "$_XOR_", {"A": [a], "B": [b], "Y": [half]}),
-                                     ("sum1", "$_XOR_", {"A": [half], "B": [c], "Y": old["Y"]}),
-                                     ("and0", "$_AND_", {"A": [a], "B": [b], "Y": [both]}),
-                                     ("and1", "$_AND_", {"A": [half], "B": [c], "Y": [late]}),
-                                     ("or", "$_OR_", {"A": [both], "B": [late], "Y": old["X"]})):
-                cells[f"{name}$fa_map${gate}"] = {
-                    "hide_name": 1, "type": kind, "parameters": {}, "attributes": {},
-                    "port_directions": {"A": "input", "B": "input", "Y": "output"}, "connections": pins}
-        adders = [name for name in adders if name in cells]
-        index = {name: i for i, name in enumerate(adders)}
+        slow = choose_cells(module, cells, [a for a in adders if a not in small], args.required, args.passes)
+
+    # ABC gets each adder left to it as two XOR, two AND and one OR gate, and orders the XOR gates
+    # by arrival.
+    for name in sorted(small) + slow:
+        old = cells.pop(name)["connections"]
+        a, b, c = old["A"][0], old["B"][0], old["C"][0]
+        half, both, late = new_bit(), new_bit(), new_bit()
+        for gate, kind, pins in (("sum0", "$_XOR_", {"A": [a], "B": [b], "Y": [half]}),
+                                 ("sum1", "$_XOR_", {"A": [half], "B": [c], "Y": old["Y"]}),
+                                 ("and0", "$_AND_", {"A": [a], "B": [b], "Y": [both]}),
+                                 ("and1", "$_AND_", {"A": [half], "B": [c], "Y": [late]}),
+                                 ("or", "$_OR_", {"A": [both], "B": [late], "Y": old["X"]})):
+            cells[f"{name}$fa_map${gate}"] = {
+                "hide_name": 1, "type": kind, "parameters": {}, "attributes": {},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"}, "connections": pins}
+    found = len(adders)
+    adders = [name for name in adders if name in cells]
+    index = {name: i for i, name in enumerate(adders)}
 
     output_of = {}  # bit -> (adder, port)
     for name in adders:
@@ -268,11 +282,37 @@ def main():
         json.dump(design, handle)
 
     modes_n = sum(mode)
-    print(f"fa_map: {len(adders) + len(reverted)} full adders, {len(reverted)} left to ABC for timing")
+    print(f"fa_map: {found} full adders, {len(small)} left to ABC outside trees of {args.min_tree} or more, "
+          f"{len(slow)} for timing")
     print(f"fa_map: {len(adders)} full adders onto {args.cell}: {len(adders) - modes_n} in mode P, "
           f"{modes_n} in mode N, deepest level {max(depth, default=-1) + 1}; estimated inverters "
           f"{start:.0f} from depth alone, {total_cost():.0f} after changing modes; "
           f"{added[0]} inverters added between and into adders")
+
+
+def small_trees(cells, adders, resolve, minimum):
+    """Adders whose tree, the adders joined by sums and carries, holds fewer than `minimum`."""
+    output_of = {}
+    for name in adders:
+        for port in ("X", "Y"):
+            output_of[cells[name]["connections"][port][0]] = name
+    parent = {name: name for name in adders}
+
+    def find(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for name in adders:
+        for port in ("A", "B", "C"):
+            root, _ = resolve(cells[name]["connections"][port][0])
+            if root in output_of:
+                parent[find(name)] = find(output_of[root])
+    size = defaultdict(int)
+    for name in adders:
+        size[find(name)] += 1
+    return {name for name in adders if size[find(name)] < minimum}
 
 
 # Delays in ps at the slow corner, for the coarse timing that decides which adders stay with ABC.

@@ -24,6 +24,9 @@ export SLVT_SHARE_MAX := 0.28
 # The carry-save trees' full adders go onto the library's full-adder cell (flow/fa_map.py); empty
 # leaves them to ABC.
 export SYNTH_FULL_ADDER := FAx1_ASAP7_75t_L
+# Adders outside the carry-save trees, which extract_fa also finds in carry-propagate adders, stay
+# with ABC: a tree has at least SYNTH_ADDER_MIN_TREE adders joined by sums and carries.
+export SYNTH_ADDER_MIN_TREE := 8
 # With a required time in ps, flow/fa_map.py leaves to ABC the adders whose late input decides a
 # path that its coarse timing finds missing that time. 0 maps every adder: placement's repair then
 # closes the trees (see the record of the full-adder recovery).

@@ -62,7 +62,7 @@ if {$::env(SYNTH_FULL_ADDER) ne ""} {
   select -clear
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
   log [exec $python flow/fa_map.py $adders_before $adders_after \
-         --module $design --cell $::env(SYNTH_FULL_ADDER) --required $::env(SYNTH_ADDER_REQUIRED_PS) 2>@1]
+         --module $design --cell $::env(SYNTH_FULL_ADDER) --required $::env(SYNTH_ADDER_REQUIRED_PS) --min-tree $::env(SYNTH_ADDER_MIN_TREE) 2>@1]
   delete $design
   read_json $adders_after
   hierarchy -top $design
