@@ -41,7 +41,7 @@ proc ungated_tree_nets {root} {
 # closest to it, so that the macro is clocked with the registers around it. The pin gets a buffer of
 # its own, of the leaf buffer's kind and fed from the leaf buffer's input net, rather than a place on
 # the leaf net: a bank's clock pin on a leaf net gave that leaf's registers up to 59.7 ps of slew at
-# TT (partition run 19, limit 60), against at most 47 ps on every leaf net without a bank.
+# TT (partition run 19, limit 60), against at most 31 ps on every leaf net without one.
 proc attach_macro_clocks {block detached} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach item $detached {
