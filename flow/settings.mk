@@ -37,6 +37,9 @@ export SYNTH_ADDER_REQUIRED_PS := 0
 # spine's 50% utilization. The floorplans take these figures and report the utilization they give.
 export BAND_DIE := 114.936 115.020
 export BAND_UTILIZATION := 0.54
+# Release 1.1 keeps that outline while its full adders take the placed partition to 46% of the
+# core, so the floorplan check holds it between this floor and 70%.
+export BAND_UTILIZATION_MIN := 0.44
 export SPINE_WIDTH := 25.800
 export BAND_MARGIN := 1.08
 export BANK_HALO := 1.62

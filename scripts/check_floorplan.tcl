@@ -126,9 +126,9 @@ check pins_and_grid_layers [expr {$high == 0}] "$high pin or supply shapes above
 if {$design eq "brc_band"} {
   # UTILIZATION
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  check utilization [expr {$utilization >= $::env(BAND_UTILIZATION) - 0.01 && $utilization <= 0.70}] \
-    [format "%.1f%% of the core (planned %.0f%% from synthesis, 70%% at most placed)" [expr {100 * $utilization}] \
-      [expr {100 * $::env(BAND_UTILIZATION)}]]
+  check utilization [expr {$utilization >= $::env(BAND_UTILIZATION_MIN) && $utilization <= 0.70}] \
+    [format "%.1f%% of the core (outline fixed at %.0f%% from synthesis; at least %.0f%% and at most 70%% placed)" \
+      [expr {100 * $utilization}] [expr {100 * $::env(BAND_UTILIZATION)}] [expr {100 * $::env(BAND_UTILIZATION_MIN)}]]
 
   # BANKS
   set banks {}
