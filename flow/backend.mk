@@ -15,6 +15,9 @@ export CTS_OPTIONS_BAND :=
 export CTS_OPTIONS_TOP := -no_insertion_delay
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 12
+# The partition's ECO round lost 5.4 ps of hold at FF to its own rerouting on partition run 20
+# (12.0 ps repaired, 6.6 ps signed off, against release 1.0's 10.6 ps), so it repairs to 17 ps.
+export HOLD_MARGIN_BAND := 17
 export HOLD_BUFFER_PERCENT := 30
 # Each partition's clock pin is driven by a buffer of its own, whose delay at the slow corner the
 # tree's target allows for.
@@ -56,10 +59,10 @@ band-final: $(BAND)/final.odb $(BAND)/views.done
 band-gds: $(BAND)/final.gds
 
 $(BAND)/cts.odb: $(BAND)/placed.odb flow/cts.tcl flow/clock_pins.tcl $(BACKEND_SCRIPTS)
-	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/cts.log flow/cts.tcl
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" HOLD_MARGIN=$(HOLD_MARGIN_BAND) $(OPENROAD) -log $(BAND)/cts.log flow/cts.tcl
 
 $(BAND)/routed.odb: $(BAND)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
-	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/route.log flow/route.tcl
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" HOLD_MARGIN=$(HOLD_MARGIN_BAND) $(OPENROAD) -log $(BAND)/route.log flow/route.tcl
 
 $(BAND)/fill.odb: $(BAND)/routed.odb flow/fill.tcl flow/platform.tcl
 	DESIGN=brc_band INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(BAND)/fill.log flow/fill.tcl
@@ -115,7 +118,7 @@ band-eco: $(BAND)/eco/final.gds $(BAND)/eco/views.done
 
 $(BAND)/eco/routed.odb: $(BAND)/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
 	@mkdir -p $(BAND)/eco
-	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" $(OPENROAD) -log $(BAND)/eco/eco.log flow/eco.tcl
+	DESIGN=brc_band INPUT=$< OUTPUT=$@ CORNERS="$(CORNERS_REPAIR)" HOLD_MARGIN=$(HOLD_MARGIN_BAND) $(OPENROAD) -log $(BAND)/eco/eco.log flow/eco.tcl
 
 $(BAND)/eco/fill.odb: $(BAND)/eco/routed.odb flow/fill.tcl flow/platform.tcl
 	DESIGN=brc_band INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(BAND)/eco/fill.log flow/fill.tcl
