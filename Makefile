@@ -126,6 +126,20 @@ clean-band:
 
 clean-top:
 	rm -f $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.log
+# CELLS BY UNIT
+# Synthesis again with each unit kept as a module, for the run records. Its totals lie 2 to 9%
+# above the flat netlist's, since optimization stops at the units' ports. SYNTH_FULL_ADDER= on
+# the command line gives the counts without the full-adder cell.
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p build/units/brc_band build/units/brc_top
+	DESIGN=brc_band PARTITION_VIEWS="" OUTPUT_DIR=build/units/brc_band \
+	  $(YOSYS) -c scripts/unit_cells.tcl -q -l build/units/brc_band/unit_cells.log
+	DESIGN=brc_top PARTITION_VIEWS=$(BAND_FINAL)/brc_band_slow.lib OUTPUT_DIR=build/units/brc_top \
+	  RTL_FILES="$(filter-out rtl/brc_band.sv,$(RTL_FILES))" \
+	  $(YOSYS) -c scripts/unit_cells.tcl -q -l build/units/brc_top/unit_cells.log
+	@cat build/units/brc_band/unit_cells.txt build/units/brc_top/unit_cells.txt
+
 # PROOFS
 # The reset pins' hold false path rests on the synchronizer passing its input through exactly three
 # flops.
