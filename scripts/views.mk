@@ -16,7 +16,8 @@ VIEW_NETLIST := $(VIEWS)/brc_top.v $(VIEWS)/brc_band.v
 VIEW_SPEF := $(foreach level,brc_top brc_band,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).spef))
 VIEW_SDC := $(foreach level,brc_top brc_band,$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level)_$(mode).sdc))
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc pin-orders check-m7-reservation
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc pin-orders check-m7-reservation \
+        views-readback
 
 views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIB) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC) $(VIEWS)/pin_orders.rst \
        $(VIEWS)/m7_reservation.log
@@ -93,3 +94,12 @@ $(VIEWS)/pin_orders.rst: $(TOP_FINAL)/final.odb scripts/pin_orders.tcl
 
 pin-orders: $(VIEWS)/pin_orders.rst
 	cp $< doc/pin_orders.rst
+
+# READ-BACK
+# The views as the chip reads them, in OpenSTA at SS: the top's slack in both modes and the models'
+# clock-to-output arcs. It reads the views in $(VIEWS) as they stand and does not start the flow.
+VIEWS_READBACK_LOG ?= $(VIEWS)/readback.log
+
+views-readback: scripts/views_readback.tcl
+	VIEWS=$(VIEWS) $(STA) scripts/views_readback.tcl > $(VIEWS_READBACK_LOG) 2>&1; \
+	  status=$$?; grep -v '^Warning' $(VIEWS_READBACK_LOG); exit $$status
