@@ -878,6 +878,35 @@ the planned size is corrected to 42,400 cells per partition and 20,300 in the sp
 carry-save trees maps to about three cells. At 11 taps the worst image of any stage within
 ±300 MHz is -45.2 dBc (``model/coefficients.py``) against the -44 dBc limit.
 
+From release 1.1 on, synthesis places the full adders of every carry-save tree on the library's
+full-adder cell (``FAx1``) instead of three cells each, with the RTL unchanged. The planned size
+is corrected to the counts that this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 cells
+     - Release 1.1 cells
+     - Release 1.1 cell area (um2)
+     - Full adders on ``FAx1``
+   * - ``brc_band``, without its banks
+     - 42,741
+     - 31,275
+     - 4,565 (release 1.0: 5,895)
+     - 5,296
+   * - spine, without the partitions
+     - 19,707
+     - 19,966
+     - 2,840 (release 1.0: 2,837)
+     - 377
+
+The block then holds about 145,000 synthesized cells (four partitions and the spine), against
+the plan's 124,000. The partition stays 16% above the plan's 27,000 because its pre-adders and
+carry-propagate adders are not carry-save trees and keep their gates. The spine's trees are
+small (the loop filter's two products, 377 adders), and with them on ``FAx1`` ABC maps the logic
+around them into more cells, so the spine ends 259 cells above release 1.0.
+
 RTL freeze and outline
 ----------------------
 

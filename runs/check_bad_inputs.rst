@@ -45,3 +45,45 @@ holds its value, it failed as it must::
    XCHECK FAIL 449
 
 The script's exit code was 1. On the RTL it prints ``XCHECK PASS`` in 20 s.
+
+SLVT share of the final netlists
+--------------------------------
+
+``make vt-share`` counts the cells of each level's final netlist by flavour and fails where the
+SLVT share exceeds ``SLVT_SHARE_MAX``. On the final netlists of partition run 19 and top run 25
+it passed at the limit of 28%, and with the limit set to 1% on the make command line it failed
+on the top, as it must::
+
+   vt_share: .../brc_band/eco/final.v cells 43884, LVT 11685, RVT 32090, SLVT 109 (0.2%, limit 1%)
+   vt_share: PASS
+   vt_share: .../brc_top/eco/final.v cells 24948, LVT 9494, RVT 15033, SLVT 421 (1.7%, limit 1%)
+   vt_share: FAIL
+
+The target's exit code was 2. Before this change the script counted no cell in a netlist that
+OpenROAD writes, and said so (``vt_share: FAIL, no ASAP7 cells found``).
+
+Power by group
+--------------
+
+``scripts/power_groups.py`` prints sign-off's power groups from each level's report. On a report
+without power figures (``{}``) it stopped with ``power_groups: /tmp/bad.json has no power figure
+clock_power_mw`` and exit code 1.
+
+Cells by unit
+-------------
+
+``make unit-cells`` synthesizes each level again with its units kept. With
+``SYNTH_FULL_ADDER=FAx9_ASAP7_75t_L``, a cell that the libraries lack, it stopped with exit code
+1 (``Module `\FAx9_ASAP7_75t_L' referenced in module ... is not part of the design``), and with
+``DESIGN=brc_nowhere`` it stopped at elaboration (``'brc_nowhere' is not a valid top-level
+module``). Its check that the units add up to the design was seen to fail only on a small test
+design with one module instantiated twice, and its check for an empty unit has not failed yet.
+
+Views read-back
+---------------
+
+``make views-readback`` reads the hand-off views back in OpenSTA. On a copy of release 1.0's views
+without ``brc_top_slow.spef`` it printed ``views_readback: missing in ...: brc_top_slow.spef`` and
+``views_readback: FAIL``, and on a copy whose ``brc_top_slow.lib`` lacks the ``sum_data[0]`` arc it
+printed ``views_readback: FAIL no clk to sum_data[0] arc in brc_top_slow.lib``. Both ended with
+exit code 1.
