@@ -16,8 +16,9 @@ export CTS_OPTIONS_TOP := -no_insertion_delay
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 12
 # The partition's ECO round lost 5.4 ps of hold at FF to its own rerouting on partition run 20
-# (12.0 ps repaired, 6.6 ps signed off, against release 1.0's 10.6 ps), so it repairs to 17 ps.
-export HOLD_MARGIN_BAND := 17
+# (12.0 ps repaired, 6.6 ps signed off, against release 1.0's 10.6 ps). A margin of 17 ps gave
+# 14.9 ps at sign-off and 2,643 hold buffers (partition run 23), so the partition repairs to 14 ps.
+export HOLD_MARGIN_BAND := 14
 export HOLD_BUFFER_PERCENT := 30
 # Each partition's clock pin is driven by a buffer of its own, whose delay at the slow corner the
 # tree's target allows for.

@@ -30,7 +30,9 @@ foreach corner $corners {
 }
 
 proc apply_dont_use {} {
-  foreach pattern $::env(DONT_USE) {
+  set patterns $::env(DONT_USE)
+  if {[info exists ::env(DESIGN)] && $::env(DESIGN) eq "brc_band"} { lappend patterns {*}$::env(DONT_USE_BAND) }
+  foreach pattern $patterns {
     set_dont_use [get_lib_cells $pattern]
   }
 }

@@ -20,6 +20,10 @@ export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 # which set the clock, and whose pin access on M1 and M2 was not tried at this density.
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+# The partition's repair sized up 306 scan flops on the trees' launch side (partition run 23),
+# which took 1.1 mW at the workload: a larger flop costs clock-pin power every cycle, a buffer
+# behind it only when its data switches. The partition keeps its flops at x1.
+export DONT_USE_BAND := SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
 export SLVT_SHARE_MAX := 0.28
 # The carry-save trees' full adders go onto the library's full-adder cell (flow/fa_map.py); empty
 # leaves them to ABC.
