@@ -414,8 +414,11 @@ proc split_long_clock_nets {block limit buffer} {
 # the tree builder drives the gated branch from where its registers are. Top run 25 had the
 # shadow's loop gate 14.5 um from the centre of its 114 registers, which spread over 74 x 37 um, and
 # several of the CORDIC's gates 45 to 71 um from theirs; the worst setup path launched 146 ps after
-# it captured. Gates named in skip keep their place. Legalized by the caller.
-proc place_clock_gates {block skip} {
+# it captured. Gates named in skip keep their place, and so do gates of fewer than `minimum`
+# registers: the register file's lane gates (eight registers each, on axi_clk) got a tree of two
+# levels once moved, and their registers missed hold at FF from the AXI and scan inputs by up to
+# 4.9 ps (top run 27). Legalized by the caller.
+proc place_clock_gates {block skip minimum} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set moved 0
   set total 0.0
@@ -434,7 +437,7 @@ proc place_clock_gates {block skip} {
       lappend xs $x
       lappend ys $y
     }
-    if {![llength $xs]} continue
+    if {[llength $xs] < $minimum} continue
     set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     lassign [$inst getLocation] x y

@@ -22,7 +22,7 @@ set macro_clocks [detach_macro_clocks $block]
 # CLOCK GATES
 # The divider's gate is left where it is: its input is re-tapped after the tree (retap_gate).
 if {$design eq "brc_top"} {
-  place_clock_gates $block {*u_clock_div*}
+  place_clock_gates $block {*u_clock_div*} 16
   detailed_placement
 }
 
