@@ -13,17 +13,15 @@ source flow/constraints.tcl
 buffer_ports
 
 # BAND INPUT DELAY
-# The band inputs' hold budget asks the top for a minimum delay from the port to the partition pin.
-# The north row's band pins lie right under the port strip, so a band input's path to them is its
-# port buffer alone: in flat timing of top run 15 the top's hold share there was -2.6 ps at FF. A
-# chain of three BUFx2 in the strip behind each port buffer gave +15.9 ps at FF on top run 25, with
-# the port delays counted from the mean clock of all registers. Counted from the spine's registers'
-# mean, the reference that the integration notes give the chip and that the top's sign-off uses,
-# 18 ps earlier at FF, the same build gives -1.1 ps at FF in the north row and -0.9 ps in the south
-# row, whose inputs run from the strip over the north row on M7. One BUFx2 adds about 8 ps at FF
-# and 18 ps at SS, where the top's setup share of the band inputs has 42 ps to spare on that
-# reference. The north row's inputs therefore get four buffers, the south row's one.
-set band_delay_buffers {north 4 south 1}
+# The band inputs' budget asks the top for a minimum delay from the port to the partition pin at FF
+# and allows it 550 ps at SS. The north row's band pins lie right under the port strip, so a band
+# input's path to them is its port buffer alone. Flat timing counts the top's share from the
+# spine's registers' mean clock, the reference that the integration notes give the chip. On top
+# run 27, with four BUFx2 in the strip behind each north-row port buffer and one behind each
+# south-row one, the top's hold share at FF was +31.5 ps in the north row and +27.4 ps in the
+# south row, while a south-row input took 556.7 ps at SS. One buffer moves these by about 8 ps at
+# FF and 18 ps at SS, so the north row keeps three buffers and the south row none.
+set band_delay_buffers {north 3 south 0}
 if {$::env(DESIGN) eq "brc_top"} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
