@@ -19,7 +19,9 @@ With a reference pin the delay starts from that register's own arrival, late for
 early for hold, and the 5% derates put these 14 to 17 ps from the mean at SS. Flat
 timing (``make flat-timing``) counts each level's share from the mean itself and credits the
 common clock path, so on the same path the partition's own sign-off is stricter than flat
-timing by about 19 ps at SS (top run 15, ``cfg_nco_freq[13]`` of ``u_band1``).
+timing by about 19 ps at SS (top run 15, ``cfg_nco_freq[13]`` of ``u_band1``). For the top's
+ports, flat timing takes the mean of the spine's registers alone, as the top's own sign-off and
+the integration notes do, and not the mean over the partitions' registers as well.
 
 The top's clock tree starts every partition's ``clk`` pin earlier by the partition's own
 insertion delay, so that the registers at the two ends of a crossing are clocked within 30 ps
