@@ -632,6 +632,78 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,641
      - signoff_make_fourth
+   * - brc_band 20
+     - ECO, sign-off
+     - +10.8
+     - 0.0
+     - +6.6
+     - 0
+     - 0 (sign-off)
+     - 6,047
+     - release_1_1
+   * - brc_top 26
+     - clock tree
+     - +10.2
+     - 0.0
+     - +12.1
+     - not routed
+     - not run
+     - 56,596
+     - release_1_1
+   * - brc_band 21
+     - ECO, sign-off
+     - +10.4
+     - 0.0
+     - +9.9
+     - 0
+     - 0 (sign-off)
+     - 6,015
+     - release_1_1
+   * - brc_top 27
+     - ECO, three rounds, sign-off
+     - +13.1
+     - 0.0
+     - -4.9
+     - 0
+     - 0 (sign-off)
+     - 56,672
+     - release_1_1
+   * - brc_band 22
+     - clock tree
+     - +10.1
+     - 0.0
+     - +12.0
+     - not routed
+     - not run
+     - 5,864
+     - release_1_1
+   * - brc_band 23
+     - ECO, sign-off
+     - +7.3
+     - 0.0
+     - +14.9
+     - 0
+     - 0 (sign-off)
+     - 5,970
+     - release_1_1
+   * - brc_band 25
+     - ECO, sign-off
+     - +10.6
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_1
+   * - brc_band 26
+     - ECO, sign-off
+     - +10.6
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_1
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -676,3 +748,12 @@ run 16, from top run 20's globally placed database (signoff_make_fourth). Partit
 run 23 were built by ``make signoff`` at c15acb8, partition run 18 and top run 24 at 1f5e892, and
 partition run 19 and top run 25 at 01d4a47. Partition runs 17 to 19 repeat partition run 16's
 figures, top run 24 repeats top run 21's and top run 25 top run 22's.
+
+Release 1.1 (release_1_1): partition run 20 was built in the working copy with every adder tree
+on ``FAx1`` and the placement's trial buffers kept, and top run 26 in the working copy from the
+floorplan to the clock tree with the clock gates moved, on partition run 19's views. Partition
+run 21 and top run 27 were built by ``make signoff`` at cfcb26e. Partition run 22 is the working
+copy's placement and clock tree without the trial buffers. Partition run 23 was built by
+``make signoff`` at db2a4df and stopped during the top's flow, and partition run 24 (17afc68)
+during its own. Partition run 25 was built by ``make signoff`` at b7848d1 and stopped during the top's flow.
+Partition run 26 is that of ``make signoff`` at fa53058 and repeats run 25's figures.

@@ -4,6 +4,45 @@ Worst paths of the last sign-off runs
 Excerpts of sign-off's own reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
 times in ns, clock tree lines shortened to the leaf.
 
+Partition run 26 (make signoff at fa53058, release 1.1)
+-------------------------------------------------------
+
+Setup at SS, +10.6 ps. A tree of the third halfband from a pair register to the carry row,
+through eight ``FAx1`` levels and one inverter where two adders' modes meet. Placement's repair
+had swapped six of the eight adders to SLVT::
+
+   Startpoint: u_hb3/g_lane[3].g_filter[0].pairs[1][26]$_DFF_P_
+   Endpoint: u_hb3/g_lane[3].g_filter[0].carry_row[12]$_DFF_P_
+                       0.0320    0.0027    0.2336 ^ u_hb3/g_lane[3].g_filter[0].pairs[1][26]$_DFF_P_/CLK
+        3    4.2802    0.0574    0.0863    0.3199 v u_hb3/g_lane[3].g_filter[0].pairs[1][26]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        3    6.9535    0.0543    0.0385    0.3584 ^ _45035_/Y (INVx2_ASAP7_75t_L)
+        1    2.2059    0.0691    0.0709    0.4293 v _49941_/SN (FAx1_ASAP7_75t_SL)
+        1    4.5086    0.1339    0.1171    0.5464 v _50925_/SN (FAx1_ASAP7_75t_SL)
+        1    2.1121    0.0878    0.0820    0.6285 v _52361_/SN (FAx1_ASAP7_75t_SL)
+        ...  four more adders and one inverter
+        1    0.7322    0.0451    0.0561    1.0102 v _54383_/SN (FAx1_ASAP7_75t_L)
+        1    0.7115    0.0238    0.0220    1.0322 ^ _49133_/Y (INVx1_ASAP7_75t_R)
+                                           1.0322   data arrival time
+                       0.0254    0.0007    1.0842 ^ u_hb3/g_lane[3].g_filter[0].carry_row[12]$_DFF_P_/CLK
+                                -0.0270    1.0572   clock uncertainty
+                                 0.0103    1.0675   clock reconvergence pessimism
+                                -0.0248    1.0428   library setup time
+                                           0.0106   slack (MET)
+
+Hold at FF, +12.3 ps. A scan shift path between neighbouring registers of two leaves::
+
+   Startpoint: u_hb1/odd_pipe[3]$_SDFF_PN0_
+   Endpoint: u_hb2/g_lane[1].g_filter[0].sum_row[29]$_DFF_P_
+                       0.0162    0.0016    0.1189 ^ u_hb1/odd_pipe[3]$_SDFF_PN0_/CLK
+        4    6.7890    0.0420    0.0428    0.1617 v u_hb1/odd_pipe[3]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+                       0.0420    0.0002    0.1619 v u_hb2/g_lane[1].g_filter[0].sum_row[29]$_DFF_P_/SI
+                                           0.1619   data arrival time
+                       0.0218    0.0039    0.1411 ^ u_hb2/g_lane[1].g_filter[0].sum_row[29]$_DFF_P_/CLK
+                                 0.0080    0.1491   clock uncertainty
+                                -0.0058    0.1434   clock reconvergence pessimism
+                                 0.0062    0.1495   library hold time
+                                           0.0123   slack (MET)
+
 Partition run 19 (make signoff at 01d4a47)
 ------------------------------------------
 

@@ -1,0 +1,296 @@
+Release 1.1: full adders on FAx1
+================================
+
+Release 1.0 synthesized every full adder of the halfbands' and rotators' carry-save trees as one
+``MAJx2`` and two ``XNOR2``/``XOR2`` cells, since ABC maps no cell with two outputs. Release 1.1
+takes the adders out before ABC and places them on the library's full-adder cell, at the same
+outline, pins and budgets, with the RTL unchanged.
+
+Mapping
+-------
+
+``flow/synth.tcl`` runs Yosys's ``extract_fa -fa`` on the generic netlist after flip-flop mapping,
+and ``flow/fa_map.py`` puts each adder on ``FAx1_ASAP7_75t_L``. The cell gives both outputs
+inverted (``CON``, ``SN``). A full adder is self-dual, so each adder either takes its inputs as
+they are and gives inverted outputs, or takes inverted inputs and gives true outputs. Its mode
+starts from its depth in the tree, so that levels alternate, and single adders then change mode
+wherever that removes inverters. The log of partition run 21::
+
+   fa_map: 5905 full adders, 609 left to ABC outside trees of 8 or more, 0 for timing
+   fa_map: 5296 full adders onto FAx1_ASAP7_75t_L: 2024 in mode P, 3272 in mode N, deepest level 9;
+     estimated inverters 8582 from depth alone, 4232 after changing modes; 3231 inverters added
+     between and into adders
+
+``extract_fa`` also finds adders in groups of one or two inside carry-propagate adders. Those cut
+ABC's view of the adder around them, so only trees of at least eight adders go onto the cell
+(``SYNTH_ADDER_MIN_TREE``). The partition's cells by type (``synth_stat.txt``, partition runs 19
+and 21, banks left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Release 1.0
+     - Release 1.1
+   * - ``FAx1``
+     - 0
+     - 5,296
+   * - ``XNOR2x2`` and ``XNOR2x1``
+     - 11,327
+     - 3,117
+   * - ``XOR2x2``
+     - 3,649
+     - 2,305
+   * - ``MAJx2``
+     - 6,849
+     - 1,913
+   * - ``INVx1``
+     - 4,486
+     - 4,526
+   * - ``DFFHQNx1``
+     - 4,230
+     - 4,230
+   * - all cells
+     - 42,741
+     - 31,275
+   * - cell area (um2)
+     - 5,895
+     - 4,565
+
+By unit, from ``make unit-cells``, which synthesizes again with each unit kept as a module (its
+totals lie 2 to 9% above the flat netlist's, since optimization then stops at the units' ports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells without ``FAx1``
+     - Cells with ``FAx1``
+     - ``FAx1``
+   * - ``u_hb3``
+     - 16,781
+     - 12,060
+     - 2,756
+   * - ``u_hb2``
+     - 10,397
+     - 7,720
+     - 1,372
+   * - ``u_hb1``
+     - 3,197
+     - 2,558
+     - 320
+   * - ``u_correlator``
+     - 7,091
+     - 6,022
+     - 425
+   * - ``u_nco``
+     - 5,614
+     - 4,699
+     - 425
+   * - rest of the partition
+     - 440
+     - 440
+     - 0
+   * - ``u_spine/u_loop_filter``
+     - 4,253
+     - 3,145
+     - 377
+   * - ``u_spine/u_cordic``
+     - 8,859
+     - 9,504
+     - 0
+   * - ``u_spine/u_band_sum``
+     - 3,136
+     - 2,831
+     - 0
+   * - rest of the spine
+     - 5,314
+     - 5,306
+     - 0
+
+The spine's only trees are the loop filter's two products (377 adders). Its flat netlist has
+19,966 cells against release 1.0's 19,707: ABC maps the logic around the trees into more cells
+than the trees save, and the per-unit figures show the same in the CORDIC, which holds no adder
+on the cell. Three mappings were tried on the spine: every adder that ``extract_fa`` finds on the
+cell (20,557 cells), trees of eight adders or more (19,966, released), and that without the
+trees' first level, whose inputs are partial products that ABC can merge into its gates
+(20,399). Telling ABC that each output drives 1.5 fF instead of 3.9 fF left the difference as it
+was (19,955 against 19,678 without adders). The spine's target therefore stays open.
+
+The platform's don't-use list stays as shipped. It bars every cell below x1 strength, the
+half-adder ``HAxp5`` among them, so half adders stay with ABC.
+
+Timing of the trees
+-------------------
+
+``FAx1``'s sum is slower than the two XOR gates it replaces are from their later input, and the
+RTL feeds each tree's latest row through the last XOR only. One placement of the partition with
+the RVT cell (``FAx1_ASAP7_75t_R``, every adder mapped) started at -407 ps and ended at -31.2 ps
+after placement's repair, with 3,914 gates swapped to a faster flavour (SLVT share 10.1%). The
+worst path ran through nine adders::
+
+   place11241/Y (BUFx6f_ASAP7_75t_L)     25.9   156.5
+   _49797_/SN (FAx1_ASAP7_75t_R)         99.9   256.4
+   _51730_/CON (FAx1_ASAP7_75t_R)        53.4   309.8
+   ...
+   _52388_/SN (FAx1_ASAP7_75t_R)         62.6   832.1
+   slack (VIOLATED)                              -7.8    (before legalization's last step)
+
+The LVT cell's sum is about 25% faster at SS, and its leakage (1.0 nW at TT) is small beside the
+partition's 38 mW. With it, partition run 20 started at -96.7 ps and reached +0.1 ps after 877
+resizes (SLVT 2.4%), and its tree repair reached the flow's +10 ps margin as before.
+
+``fa_map.py`` can also leave to ABC the adders whose late input decides a path, from a coarse
+timing of the generic netlist (``SYNTH_ADDER_REQUIRED_PS``). Its estimate of the worst slack was
+-11 ps where placement saw -97 ps, and the number of adders that it leaves to ABC jumps from 42
+to 580 between required times of 765 and 755 ps, since every tree has the same depth. It is not
+used: every tree adder goes onto the cell, and placement's repair closes the paths.
+
+Buffers of the timing-driven placement
+--------------------------------------
+
+Partition run 20 signed off at 38.95 mW, 7.8% below release 1.0's 42.25 mW, where the release asks
+for 10% at the top. Its buffers named ``place*`` took 2.67 mW against 0.95 mW in release 1.0:
+global placement's timing-driven mode kept its trial repair, 3,213 buffers (1,126 in release 1.0),
+494 of them between two adders. From commit db2a4df the trial repair is not kept
+(``-keep_resize_below_overflow 0``). Placement then starts at -213.6 ps and its repair closes the
+trees with 2,161 resized gates and 33 buffers (partition run 22, SLVT 5.5%), and the tree's repair
+again reaches +10.1 ps.
+
+Partition run 20 also signed off with +6.6 ps of hold at FF: its ECO round repaired hold to
+12.0 ps, and rerouting took 5.4 ps of it on a scan path. The partition repairs hold to 17 ps from
+the same commit.
+
+Review findings
+---------------
+
+* V1, SLVT share. ``make signoff`` now counts the final netlist of each level (``make
+  vt-share``) and fails over 28%. Release 1.0's final netlists hold 109 SLVT cells of 43,884 in
+  the partition (0.2%) and 421 of 24,948 in the top (1.7%).
+* V2, clock gates. Before the top's tree is built, every clock gate but the divider's moves to
+  the centre of its registers (112 gates, 12.4 um on average on release 1.0's placement). With
+  the same placement otherwise, the tree's repair started at -77.5 ps instead of -106.2 ps (top
+  run 26), and the loop filter's product no longer led the list.
+* V3, partition clock slew. The 59.7 ps at TT came from a leaf net that also drove a bank's
+  clock pin; the registers next to that pin saw the bank's load. Each bank's clock pin now has
+  its own buffer, fed from the leaf buffer's input. Every leaf without a bank had at most 31 ps.
+* V4, reference of the top's port delays. Flat timing now counts them from the spine's registers'
+  mean clock arrival, as the top's sign-off and the integration notes do (21.9 ps earlier than the
+  mean of all registers at SS, 18.2 ps at FF on top run 25). On release 1.0's build that took
+  the top's hold share of the band inputs to -1.1 ps at FF in the north row and -0.9 ps in the
+  south row. The north row's inputs now get four delay buffers, the south row's one.
+* V5, integration figures. ``make views-readback`` reads the views back in OpenSTA and measures
+  the model figures that the integration notes give.
+
+Clean builds
+------------
+
+``make signoff`` ran from clean checkouts of four commits, each with four threads for the flow
+and eight for sign-off. Two were stopped once an earlier build had shown what they would miss.
+
+* cfcb26e (partition run 21, top run 27): every adder tree on ``FAx1``, the placement's trial
+  buffers kept, hold repaired to 12 ps. ``brc_band`` gave SIGNOFF PASS (setup +10.4 ps, hold
+  +9.9 ps, clock slew 29.1 ps at TT, 38.51 mW). ``brc_top`` failed hold at FF alone::
+
+     fail hold/func/FF: -0.00366 ns (at least 0), scan_in[7] to
+       u_spine/u_regfile/g_band[1].u_tone_lower/g_lane[1].lane_q[1]$_DFF_P_/SI; 3 of 8435 endpoints miss
+     fail hold/shift/FF: -0.004873 ns (at least 0), s_axi_wdata[1] to
+       u_spine/u_regfile/g_band[0].u_tone_upper/g_lane[0].lane_q[1]$_DFF_P_/D; 20 of 8435 endpoints miss
+
+  The register file's lane gates (eight registers each, on ``axi_clk``) had moved to their
+  registers and got a tree of two levels below them, 30 ps of insertion that the AXI and scan
+  inputs' hold did not have; the ``axi_clk`` port skew rose to 83.2 ps against 88.9 ps. From
+  b7848d1 only gates of 16 registers or more move. Flat timing failed one share at SS: with four
+  delay buffers in the north row and one in the south row, a south-row band input took 556.7 ps
+  of the top's 550 ps, while the top's hold share at FF was +31.5 ps (north) and +27.4 ps (south).
+  At SS the partitions' mean register clock now lies 2 to 8 ps before the spine's (top run 25:
+  21 to 32 ps after it), so the shares moved by about 25 ps. From fa53058
+  the north row keeps three buffers, as in release 1.0, and the south row none. The top gave
+  161.6 mW, 8.4% below release 1.0.
+* db2a4df (partition run 23): the placement's trial buffers not kept, hold repaired to 17 ps.
+  SIGNOFF PASS for ``brc_band`` at 38.29 mW (setup +7.3 ps, hold +14.9 ps). Its repair had sized
+  306 scan flops up (1.1 mW) and its hold margin left 2,643 hold buffers (0.55 mW). From 17afc68
+  the partition keeps its scan flops at x1 and repairs hold to 14 ps. The build was stopped
+  during the top's flow, and 17afc68's (partition run 24) during the partition's.
+* fa53058 (partition run 26, top run 30) is release 1.1's build: the scan flops at x1, hold
+  repaired to 14 ps in the partition, the lane gates in place and three delay buffers on the
+  north row's band inputs only. Partition run 25 (b7848d1, with four and one delay buffers) gave
+  the same partition to the digit and was stopped during the top's flow, since its top carried
+  the delay buffers with which top run 27 had missed the south row's setup share.
+
+Release build
+-------------
+
+``make signoff`` at fa53058 gave SIGNOFF PASS for the partition (partition run 26, the same
+figures as partition run 25): setup +10.6 ps, hold +12.3 ps, clock-pin slew 29.8 ps at TT,
+IR drop 0.31%, 38.10 mW, 46.6% placed utilization and 1,781 SLVT cells after placement (5.3%).
+``signoff run --release`` on it passed 29 items. Its top (top run 30) was still in its ECO
+rounds when this record was written.
+
+Power by group at the workload, from sign-off's figures (mW). The partition's macros are its two
+banks, each at the 3 mW that the bank's power figure states beside its Liberty view, and the
+top's are its four partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree
+     - Registers
+     - Combinational
+     - Macros
+     - Total
+   * - partition run 19
+     - 2.97
+     - 10.37
+     - 16.59
+     - 12.32
+     - 42.25
+   * - partition run 21
+     - 2.91
+     - 9.85
+     - 13.43
+     - 12.32
+     - 38.51
+   * - partition run 23
+     - 2.98
+     - 9.99
+     - 13.00
+     - 12.32
+     - 38.29
+   * - partition run 26
+     - 2.85
+     - 9.61
+     - 13.32
+     - 12.32
+     - 38.10
+   * - top run 25
+     - 2.19
+     - 2.72
+     - 2.37
+     - 169.01
+     - 176.28
+   * - top run 27
+     - 2.28
+     - 2.73
+     - 2.50
+     - 154.05
+     - 161.57
+
+The saving is in the partition's combinational cells, 16.59 to 13.32 mW: its adder cells
+(``XNOR2``, ``XOR2``, ``MAJ``, ``FAx1``) took 12.65 mW in partition run 19 and 8.28 mW in run 26
+(sign-off's ``power/instances.tsv`` summed by cell type), and buffers took part of it back. The
+registers fell by 0.76 mW, since no scan flop is sized up, and the clock tree stayed. The banks
+and the registers take 21.9 mW, 58% of the partition's power, and with the RTL frozen synthesis
+does not change them. With four partitions at 38.10 mW and top run 27's own 7.5 mW, the top
+would take about 160 mW, 9.3% below release 1.0 where 10% is asked.
+
+The worst paths of the partition are in final_paths.
+
+Not run or not checked
+----------------------
+
+* Equivalence, the bench on the netlists, scan and mutants ran only as sign-off's own checks and
+  ``make scan-shift`` at both levels; no other gate-level simulation was run.
+* The coarse timing in ``fa_map.py`` was not calibrated against placement, and is off.
+* Half adders stay with ABC, since ``HAxp5`` is below x1; their pin access was not tried.
