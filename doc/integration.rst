@@ -14,8 +14,7 @@ which ``make signoff`` built from a clean checkout of commit 01d4a47, and from t
 runs. ``brc_band`` gives SIGNOFF PASS on partition run 19 (setup +5.8 ps at SS, hold +10.6 ps at
 FF) and ``brc_top`` on top run 25 (setup +5.8 ps at SS, hold +7.6 ps at FF). The own checks of
 that ``make signoff`` (scan shift, flat timing, floorplan, four-state simulation and images)
-passed as well. A few figures come from top run 15 and partition run 12, an earlier build made
-before the band plan revision, and name their run. The revision changed the halfbands' shifts
+passed as well. A few figures come from other runs and name their run. The revision changed the halfbands' shifts
 and not the ports, pins, clocks or grid.
 
 Band plan
@@ -402,9 +401,8 @@ Views
 
 ``make views`` builds the hand-off views in ``build/views`` (make variable ``VIEWS``) from the
 final databases of both levels after their ECO rounds: ``BAND_FINAL`` (``build/brc_band/eco``)
-and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. On top run 15 and
-partition run 12 it took 2 min 16 s and 1 min 58 s in two runs, one OpenROAD session at a time
-with four threads.
+and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. In ``make signoff``
+at fa53058 (top run 30) it took 2 min 36 s, one OpenROAD session at a time with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -477,19 +475,22 @@ Notes on the models:
   divider's clock gate, and the AXI arcs count from ``clk`` with the full insertion delay. The
   exception that this needs at the chip is under Port timing.
 * The top's models hold path delays without the constraints' 5% derate, so the chip applies its
-  own. On ``sum_data[0]`` at SS, top run 15's model gives 485.5 ps into 5.76 fF, where the same
-  session's timing with the derate gives 509.8 ps (1.05 x 485.5). We checked this one pin only.
-* The partition's models were written with the port delays' reference pins in place. Their
-  clock-to-output arcs are longer than those of a session without them (396.2 against 381.6 ps
-  on ``out_data[0]`` into 5.76 fF at SS, partition run 12). Which of the two matches the path
-  was not checked for the partition.
+  own. On ``sum_data[0]`` at SS, top run 25's model gives 464.0 ps into 5.76 fF, where the views'
+  own timing with the derate gives 487.6 ps (1.051 times the arc). This one pin is checked
+  (``make views-readback``).
+* The partition's models were written with the port delays' reference pins in place. On
+  ``out_data[0]`` into 5.76 fF at SS, partition run 19's model gives 392.2 ps, and models written
+  again from its views with and without the reference pins give 392.2 ps both. Written after the
+  session had been timed, the model gave arcs 14.5 ps longer, so ``flow/views.tcl`` writes it
+  first.
 * The corners' SPEF files are equal, so the slow and fast views differ by the cell libraries
   alone.
 
-We read top run 15's views back once in OpenSTA, outside ``make views``: the kit's SS libraries,
-``fakeram7_256x32``, ``brc_band_slow.lib``, ``brc_top.v``, ``brc_top_func.sdc`` and
-``brc_top_slow.spef``. They gave setup +11.2 ps and hold +21.9 ps at SS, the figures of top run
-15's sign-off at that corner.
+``make views-readback`` reads the views back in OpenSTA (the kit's SS libraries,
+``fakeram7_256x32``, ``brc_band_slow.lib``, ``brc_top.v``, each mode's SDC and
+``brc_top_slow.spef``). On top run 25's views it gave setup +5.8 ps and hold +19.7 ps at SS in
+``func``, as sign-off of top run 25 did, and setup +400.7 ps and hold +19.6 ps in ``shift``
+(sign-off: +398.5 ps and +19.2 ps, from a reference register 2 ps away).
 
 Abstract and flat figures
 -------------------------
