@@ -704,6 +704,15 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 5,928
      - release_1_1
+   * - brc_top 30
+     - ECO, three rounds, sign-off
+     - +11.6
+     - 0.0
+     - +6.4
+     - 0
+     - 0 (sign-off)
+     - 56,639
+     - release_1_1
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -756,4 +765,5 @@ run 21 and top run 27 were built by ``make signoff`` at cfcb26e. Partition run 2
 copy's placement and clock tree without the trial buffers. Partition run 23 was built by
 ``make signoff`` at db2a4df and stopped during the top's flow, and partition run 24 (17afc68)
 during its own. Partition run 25 was built by ``make signoff`` at b7848d1 and stopped during the top's flow.
-Partition run 26 is that of ``make signoff`` at fa53058 and repeats run 25's figures.
+Partition run 26 and top run 30 are those of ``make signoff`` at fa53058, and partition run 26
+repeats run 25's figures. Sign-off of top run 30 failed two items (release_1_1).

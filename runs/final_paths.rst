@@ -43,6 +43,29 @@ Hold at FF, +12.3 ps. A scan shift path between neighbouring registers of two le
                                  0.0062    0.1495   library hold time
                                            0.0123   slack (MET)
 
+Top run 30 (make signoff at fa53058)
+------------------------------------
+
+Setup at SS, +11.6 ps. A path of the output adder between two ungated registers of the spine,
+whose leaves carry clock delay buffers. The loop filter's product into ``sum_ki_1``, top run 25's
+worst path, has +24.2 ps in this build (``timing/func/SS/sta.tsv``)::
+
+   Startpoint: u_spine/u_band_sum/land_data_b2[0]$_DFF_P_
+   Endpoint: u_spine/u_band_sum/pair_high[12]$_DFF_P_
+                       0.0334    0.0032    0.4356 ^ u_spine/u_band_sum/land_data_b2[0]$_DFF_P_/CLK
+        2    6.5858    0.0771    0.0973    0.5330 v u_spine/u_band_sum/land_data_b2[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        ...
+                       0.0175    0.0005    1.1988 ^ u_spine/u_band_sum/pair_high[12]$_DFF_P_/D
+                                           1.1988   data arrival time
+                       0.0239    0.0019    1.2464 ^ u_spine/u_band_sum/pair_high[12]$_DFF_P_/CLK
+                                -0.0270    1.2194   clock uncertainty
+                                 0.0145    1.2339   clock reconvergence pessimism
+                                -0.0235    1.2104   library setup time
+                                           0.0116   slack (MET)
+
+Hold is +7.9 ps at FF in ``func`` and +6.4 ps in ``shift``, where release 1.0 had +7.6 ps in both, and
+sign-off failed one partition output pin's load and ``axi_clk``'s port skew (release_1_1).
+
 Partition run 19 (make signoff at 01d4a47)
 ------------------------------------------
 

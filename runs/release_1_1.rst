@@ -224,8 +224,33 @@ Release build
 ``make signoff`` at fa53058 gave SIGNOFF PASS for the partition (partition run 26, the same
 figures as partition run 25): setup +10.6 ps, hold +12.3 ps, clock-pin slew 29.8 ps at TT,
 IR drop 0.31%, 38.10 mW, 46.6% placed utilization and 1,781 SLVT cells after placement (5.3%).
-``signoff run --release`` on it passed 29 items. Its top (top run 30) was still in its ECO
-rounds when this record was written.
+``signoff run --release`` on it passed 29 items.
+
+Its top (top run 30) passed its three ECO rounds and the views. Setup is +11.6 ps at SS (a
+spine-side band sum path), and the loop filter's product into ``sum_ki_1``, release 1.0's worst
+path at +5.8 ps, now has +24.2 ps with the shadow's and the loop filter's gates at their
+registers. Flat timing passed at both corners with the top's shares counted from the spine's
+registers: band inputs +21.2 ps of top setup share at SS and +10.1 ps of top hold share at FF,
+and the spine's inputs to the partitions +3.2 ps of top setup share at SS. Scan shift passed on
+all 24 chains, and the views read back at SS with setup +11.6 ps and hold +25.4 ps in ``func``.
+Sign-off of the top failed two items::
+
+   fail capacitance/func/SS: 1 pins over; worst u_band2/out_data[39] 5.801 fF (at most 5)
+   fail port_skew/func/SS/axi_clk: 0.091464 ns (at most 0.08889),
+     u_spine/u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/CLK at 0.318, mean 0.4095; 13 of 606 port registers over
+
+Hold at FF is +7.9 ps in ``func`` and +6.4 ps in ``shift``, where release 1.0 had +7.6 ps in both, and the
+clock-pin slew at TT rose from 30.4 to 50.7 ps with the gated branches' own trees. The SLVT share
+of the final netlists is 6.3% in the partition (2,161 of 34,317) and 1.5% in the top (381 of
+24,672).
+
+Release 1.0 had at most 2.8 fF on a partition output pin and 78.2 ps of ``axi_clk`` port skew.
+The top buffers every switching spine-side partition input at its pin but no output, so one
+output net's load was left to repair. The AXI slave's ungated registers are clocked ahead of the
+mean of ``axi_clk``'s port registers, most of which sit behind the register file's lane gates,
+and nothing balances the two. Both stay open in the pending list, so release 1.1 is not named.
+The top's own cells take 7.62 mW at the workload (sign-off's ``power/instances.tsv``), so with
+four partitions at 38.10 mW sign-off gives the top 160.0 mW, 9.2% below release 1.0.
 
 Power by group at the workload, from sign-off's figures (mW). The partition's macros are its two
 banks, each at the 3 mW that the bank's power figure states beside its Liberty view, and the
@@ -276,14 +301,19 @@ top's are its four partitions:
      - 2.50
      - 154.05
      - 161.57
+   * - top run 30
+     - 2.17
+     - 2.66
+     - 2.79
+     - 152.41
+     - 160.03
 
 The saving is in the partition's combinational cells, 16.59 to 13.32 mW: its adder cells
 (``XNOR2``, ``XOR2``, ``MAJ``, ``FAx1``) took 12.65 mW in partition run 19 and 8.28 mW in run 26
 (sign-off's ``power/instances.tsv`` summed by cell type), and buffers took part of it back. The
 registers fell by 0.76 mW, since no scan flop is sized up, and the clock tree stayed. The banks
 and the registers take 21.9 mW, 58% of the partition's power, and with the RTL frozen synthesis
-does not change them. With four partitions at 38.10 mW and top run 27's own 7.5 mW, the top
-would take about 160 mW, 9.3% below release 1.0 where 10% is asked.
+does not change them.
 
 The worst paths of the partition are in final_paths.
 
