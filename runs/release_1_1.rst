@@ -221,7 +221,12 @@ and eight for sign-off. Two were stopped once an earlier build had shown what th
 Release build
 -------------
 
-``make signoff`` at fa53058 gave SIGNOFF PASS for the partition (partition run 26, the same
+``make signoff`` at fa53058 took 3 h 9 min and printed::
+
+   PASS band-eco PASS signoff-brc_band PASS top-eco PASS views FAIL signoff-brc_top PASS vt-share
+   PASS scan-shift PASS flat-timing PASS check-floorplan PASS xcheck PASS check-images
+
+It gave SIGNOFF PASS for the partition (partition run 26, the same
 figures as partition run 25): setup +10.6 ps, hold +12.3 ps, clock-pin slew 29.8 ps at TT,
 IR drop 0.31%, 38.10 mW, 46.6% placed utilization and 1,781 SLVT cells after placement (5.3%).
 ``signoff run --release`` on it passed 29 items.
