@@ -14,7 +14,10 @@ export CTS_CLUSTER_DIAMETER := 15
 export CTS_OPTIONS_BAND :=
 export CTS_OPTIONS_TOP := -no_insertion_delay
 export SETUP_MARGIN := 10
-export HOLD_MARGIN := 12
+# The top's sign-off read 5.6 ps less hold at FF in shift than its flow had repaired to (s_axi_wdata
+# to the register file's lanes, +6.4 ps on top run 30 against a margin of 12 ps), below release
+# 1.0's +7.6 ps, so the top repairs hold to 14 ps, as the partition does.
+export HOLD_MARGIN := 14
 # The partition's ECO round lost 5.4 ps of hold at FF to its own rerouting on partition run 20
 # (12.0 ps repaired, 6.6 ps signed off, against release 1.0's 10.6 ps). A margin of 17 ps gave
 # 14.9 ps at sign-off and 2,643 hold buffers (partition run 23), so the partition repairs to 14 ps.

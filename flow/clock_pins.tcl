@@ -296,9 +296,11 @@ proc balance_free_leaves {block root clock corner buffer tolerance} {
 # CLOCK DIVIDER
 # The AXI registers hang below the divider's clock gate, a second tree and their own lane gates, so
 # in top run 11 they were clocked 180 ps after the clk registers' mean. The divider's gate moves up
-# the ungated tree to the net that brings the AXI registers' mean nearest to the clk registers'
-# without passing it, allowing for the wire at 0.3 ps/um.
-proc retap_gate {block root gate_pin clock generated corner} {
+# the ungated tree to the net that brings the AXI registers' mean nearest to the clk registers',
+# allowing for the wire at 0.3 ps/um, and passing it by the tolerance at most. A search that never
+# passed it took a net 31.6 ps early where one 5.5 ps late was at hand, and the top's hold repair
+# after the tree then doubled, most of it on paths from the register file into the shadow.
+proc retap_gate {block root gate_pin clock generated corner tolerance} {
   set mean [mean_clock_arrival $clock $corner]
   set generated_mean [mean_clock_arrival $generated $corner]
   set gate_latency [pin_latency $gate_pin $corner]
@@ -322,7 +324,7 @@ proc retap_gate {block root gate_pin clock generated corner} {
     if {$load eq ""} continue
     set latency [pin_latency $load $corner]
     # Without a net early enough, the earliest one serves.
-    set cost [expr {$latency <= $target ? $target - $latency + 0.3 * $distance : 1e9 + $latency}]
+    set cost [expr {$latency <= $target + $tolerance ? abs($target - $latency) + 0.3 * $distance : 1e9 + $latency}]
     if {$cost < $best_cost} {
       set best $net
       set best_latency $latency

@@ -56,7 +56,14 @@ if {$design eq "brc_top"} {
   set clock_root [[$block findBTerm clk] getNet]
   balance_free_leaves $block $clock_root clk slow $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BALANCE_TOLERANCE)
   estimate_parasitics -placement
-  retap_gate $block $clock_root u_spine/u_clock_div/u_gate/u_icg/CLK clk axi_clk slow
+  # The same below the divider's gate: the AXI slave's registers hang on axi_clk's ungated tree,
+  # the register file's behind lane gates, and top run 30 clocked the first 91.5 ps before the
+  # mean of axi_clk's registers at SS, against a port skew limit of 88.9 ps.
+  set divider_root [[sta::sta_to_db_pin [get_pins u_spine/u_clock_div/u_gate/u_icg/GCLK]] getNet]
+  balance_free_leaves $block $divider_root axi_clk slow $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_BALANCE_TOLERANCE)
+  estimate_parasitics -placement
+  retap_gate $block $clock_root u_spine/u_clock_div/u_gate/u_icg/CLK clk axi_clk slow \
+    $::env(CLOCK_BALANCE_TOLERANCE)
   estimate_parasitics -placement
   attach_partition_clocks $block $macro_clocks slow $::env(BAND_VIEWS)/brc_band_slow.lib \
     $::env(PARTITION_CLOCK_BUFFER) $::env(PARTITION_CLOCK_BUFFER_DELAY)

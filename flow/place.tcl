@@ -99,6 +99,41 @@ if {$::env(DESIGN) eq "brc_top"} {
     }
   }
   puts "partition pin buffers: $pin_buffers"
+
+  # PARTITION OUTPUT BUFFERS
+  # The partition is timed with the SDC's 5 fF on every output, and its views carry that load as
+  # the pin's limit. Top run 30's ECO round sized up a spine register behind u_band2/out_data[39]
+  # (to SDFHx4) after the round's slew and load repair, and sign-off read 5.8 fF on the pin. Each
+  # partition output that has a load therefore drives one BUFx2_ASAP7_75t_L of its own, placed
+  # at the pin outside the partition, which takes the net's wire and loads.
+  set output_buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "brc_band"} continue
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+      set dx [expr {$x - $centre_x}]
+      set dy [expr {$y - $centre_y}]
+      if {abs($dx) * ([$box yMax] - [$box yMin]) >= abs($dy) * ([$box xMax] - [$box xMin])} {
+        set x [expr {$dx > 0 ? [$box xMax] + $units : [$box xMin] - 2 * $units}]
+      } else {
+        set y [expr {$dy > 0 ? [$box yMax] + $units : [$box yMin] - 2 * $units}]
+      }
+      # With -net the buffer goes right after the net's driver, the partition pin, and takes every load.
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -buffer_name output_buffer_$output_buffers -net_name output_buffer_net \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      incr output_buffers
+    }
+  }
+  puts "partition output buffers: $output_buffers"
 }
 
 # REPAIR AND LEGALIZATION
