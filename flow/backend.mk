@@ -153,7 +153,18 @@ $(TOP)/eco/routed_last.odb: $(TOP)/eco/routed_fast.odb $(TOP)/eco/routed_fast.sp
 	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND_FINAL) CORNERS="$(CORNERS_REPAIR_TOP)" ECO_SPEF=$(TOP)/eco/routed_fast.spef \
 	  $(OPENROAD) -log $(TOP)/eco/eco_last.log flow/eco.tcl
 
-$(TOP)/eco/fill.odb: $(TOP)/eco/routed_last.odb flow/fill.tcl flow/platform.tcl
+# The slow round's setup repair sees no hold at FF. In top run 32 it sized up a shadow register
+# and buffered its functional loads, so that the register's scan output into the register file
+# went from +49.1 to -0.2 ps of hold at FF. A fourth round repairs hold at the fast corner alone
+# once more; its few buffers leave the slow corner's setup to the margin of the rounds before.
+$(TOP)/eco/routed_last.spef: $(TOP)/eco/routed_last.odb flow/extract.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(TOP)/eco/extract_last.log flow/extract.tcl
+
+$(TOP)/eco/routed_hold.odb: $(TOP)/eco/routed_last.odb $(TOP)/eco/routed_last.spef flow/eco.tcl $(BACKEND_SCRIPTS)
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND_FINAL) CORNERS=fast ECO_REPAIR=hold ECO_LABEL=eco_hold_last \
+	  ECO_SPEF=$(TOP)/eco/routed_last.spef $(OPENROAD) -log $(TOP)/eco/eco_hold.log flow/eco.tcl
+
+$(TOP)/eco/fill.odb: $(TOP)/eco/routed_hold.odb flow/fill.tcl flow/platform.tcl
 	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND_FINAL) $(OPENROAD) -log $(TOP)/eco/fill.log flow/fill.tcl
 
 $(TOP)/eco/final.odb: $(TOP)/eco/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)

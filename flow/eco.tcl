@@ -17,7 +17,9 @@ set stage [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "hold"
 foreach corner [sta::scenes] {
   read_spef -corner $corner [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$source_directory/final_$corner.spef"}]
 }
-report_stage ${stage}_start
+# A round may carry a label of its own, so that its reports do not overwrite an earlier round's.
+set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : $stage}]
+report_stage ${label}_start
 
 # EDITS
 # Fillers come out so that new and resized cells find room.
