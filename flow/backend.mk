@@ -33,6 +33,9 @@ export CLOCK_BALANCE_TOLERANCE := 10
 # Clock nets whose loads span more (um, width and height) are split in two at the top.
 export CLOCK_NET_SPAN := 30
 export PARTITION_CLOCK_BUFFER_DELAY := 15
+# The top's share of each spine-side partition input (ps after the spine registers' mean clock),
+# as the partition's SDC sets it; flow/partition_share.tcl bounds the top's repair by it.
+export PARTITION_INPUT_SHARE := 639.9
 
 # ROUTING
 export ROUTE_ADJUSTMENT_BAND := M2 0.45 M3 0.3 M4 0.15 M5 0.15
@@ -52,7 +55,7 @@ export ROUTE_SETUP_PASSES := 20
 # FINISHING
 export FILL_CELLS := $(foreach vt,$(LIBRARY_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-BACKEND_SCRIPTS := flow/platform.tcl flow/constraints.tcl flow/reports.tcl $(CONSTRAINTS)
+BACKEND_SCRIPTS := flow/platform.tcl flow/constraints.tcl flow/reports.tcl flow/partition_share.tcl $(CONSTRAINTS)
 
 .PHONY: band-cts band-route band-final band-views band-eco band-gds top-cts top-route top-final top-eco top-gds gds
 

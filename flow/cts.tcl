@@ -79,6 +79,10 @@ report_clock_latency -digits 1
 # REPAIR
 # Setup first, then hold at both corners. The margins cover the difference between placement
 # parasitics and extraction, and the few picoseconds that flat timing loses inside the partition.
+if {$design eq "brc_top"} {
+  source flow/partition_share.tcl
+  bound_partition_inputs $::env(PARTITION_INPUT_SHARE)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

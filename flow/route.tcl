@@ -33,6 +33,8 @@ global_route -end_incremental -congestion_report_file $directory/congestion_repa
 # 22 fF unbuffered), so the top repairs setup here, in a bounded number of passes.
 estimate_parasitics -global_routing
 if {$level eq "TOP"} {
+  source flow/partition_share.tcl
+  bound_partition_inputs $::env(PARTITION_INPUT_SHARE)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ROUTE_SETUP_PASSES)
   global_route -start_incremental
   detailed_placement
