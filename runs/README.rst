@@ -713,6 +713,51 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,639
      - release_1_1
+   * - brc_top 31
+     - clock tree; stopped in detailed routing
+     - +3.6
+     - 0.0
+     - +14.2
+     - not judged
+     - not run
+     - 56,598
+     - release_1_1
+   * - brc_top 32
+     - ECO, three rounds, sign-off (slack, clocks, electrical, power)
+     - +12.4
+     - 0.0
+     - -0.2
+     - 0
+     - 0 (router)
+     - 56,722
+     - release_1_1
+   * - brc_top 33
+     - ECO, four rounds, sign-off (slack, clocks, electrical, power)
+     - +12.4
+     - 0.0
+     - +13.4
+     - 0
+     - 0 (router)
+     - 56,724
+     - release_1_1
+   * - brc_band 28
+     - ECO, sign-off
+     - +10.6
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_1
+   * - brc_top 34
+     - ECO, four rounds, sign-off
+     - +12.4
+     - 0.0
+     - +13.4
+     - 0
+     - 0 (sign-off)
+     - 56,724
+     - release_1_1
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -766,4 +811,13 @@ copy's placement and clock tree without the trial buffers. Partition run 23 was 
 ``make signoff`` at db2a4df and stopped during the top's flow, and partition run 24 (17afc68)
 during its own. Partition run 25 was built by ``make signoff`` at b7848d1 and stopped during the top's flow.
 Partition run 26 and top run 30 are those of ``make signoff`` at fa53058, and partition run 26
-repeats run 25's figures. Sign-off of top run 30 failed two items (release_1_1).
+repeats run 25's figures. Sign-off of top run 30 failed two items (release_1_1). Top runs 31 to 33
+were built in the working copy on partition run 26's views from top run 30's globally placed
+database: top run 31 at 7fefecc without the divider's tolerance, top run 32 at 7fefecc, and top
+run 33 is top run 32 with the fourth ECO round of 61a1209. Their sign-off runs judged slack,
+clocks, electrical and power only. Partition run 27 was built by ``make signoff`` at 7fefecc; its
+final timing before the ECO round equalled run 26's line for line and its sign-off step passed,
+but the build was stopped during the top's flow and its folder was not kept, so it has no row. Partition
+run 28 and top run 34 are those of ``make signoff`` at 2a33a54; they repeat partition run 26 and
+top run 33, and flat timing failed the top's share of the reset into the south row
+(release_1_1).

@@ -4,8 +4,47 @@ Worst paths of the last sign-off runs
 Excerpts of sign-off's own reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
 times in ns, clock tree lines shortened to the leaf.
 
-Partition run 26 (make signoff at fa53058, release 1.1)
--------------------------------------------------------
+Top run 34 (make signoff at 2a33a54)
+------------------------------------
+
+Partition run 28 of the same build repeats partition run 26 below.
+
+Setup at SS, +12.4 ps. The loop filter's integral product, from the phase error register through
+five ``FAx1`` of the product's carry-save tree, four of them swapped to SLVT by repair::
+
+   Startpoint: u_spine/u_phase_error/error_value[0]$_DFF_P_
+   Endpoint: u_spine/u_loop_filter/sum_ki_1[10]$_DFF_P_
+                       0.0156    0.0006    0.4027 ^ u_spine/u_phase_error/error_value[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+        8    8.1997    0.0706    0.0896    0.4923 ^ u_spine/u_phase_error/error_value[0]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+       10   18.2468    0.0737    0.0484    0.5407 ^ _30073_/Y (BUFx3_ASAP7_75t_SL)
+        ...
+        1    6.4681    0.1906    0.1466    1.0834 v _34253_/SN (FAx1_ASAP7_75t_SL)
+        ...
+                       0.0224    0.0001    1.2020 v u_spine/u_loop_filter/sum_ki_1[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.2020   data arrival time
+                       0.0197    0.0020    1.2360 ^ u_spine/u_loop_filter/sum_ki_1[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0270    1.2090   clock uncertainty
+                                 0.0246    1.2336   clock reconvergence pessimism
+                                -0.0192    1.2144   library setup time
+                                           0.0124   slack (MET)
+
+Hold at FF, +13.4 ps in ``func`` and in ``shift``. A scan path from the shadow into the CORDIC,
+between two gated branches, with one hold buffer::
+
+   Startpoint: u_spine/u_shadow/cfg_tone_upper_b3[17]$_SDFF_PN0_
+   Endpoint: u_spine/u_cordic/result_angle[14]$_DFF_P_
+                       0.0129    0.0018    0.2168 ^ u_spine/u_shadow/cfg_tone_upper_b3[17]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+        2    3.0645    0.0234    0.0345    0.2513 v u_spine/u_shadow/cfg_tone_upper_b3[17]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.9277    0.0062    0.0174    0.2687 v hold10132/Y (BUFx2_ASAP7_75t_R)
+                       0.0062    0.0001    0.2688 v u_spine/u_cordic/result_angle[14]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                       0.0146    0.0031    0.2500 ^ u_spine/u_cordic/result_angle[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2580   clock uncertainty
+                                -0.0083    0.2497   clock reconvergence pessimism
+                                 0.0058    0.2555   library hold time
+                                           0.0134   slack (MET)
+
+Partition run 26 (make signoff at fa53058)
+------------------------------------------
 
 Setup at SS, +10.6 ps. A tree of the third halfband from a pair register to the carry row,
 through eight ``FAx1`` levels and one inverter where two adders' modes meet. Placement's repair

@@ -218,8 +218,8 @@ and eight for sign-off. Two were stopped once an earlier build had shown what th
   the same partition to the digit and was stopped during the top's flow, since its top carried
   the delay buffers with which top run 27 had missed the south row's setup share.
 
-Release build
--------------
+Build at fa53058
+----------------
 
 ``make signoff`` at fa53058 took 3 h 9 min and printed::
 
@@ -253,7 +253,7 @@ Release 1.0 had at most 2.8 fF on a partition output pin and 78.2 ps of ``axi_cl
 The top buffers every switching spine-side partition input at its pin but no output, so one
 output net's load was left to repair. The AXI slave's ungated registers are clocked ahead of the
 mean of ``axi_clk``'s port registers, most of which sit behind the register file's lane gates,
-and nothing balances the two. Both stay open in the pending list, so release 1.1 is not named.
+and nothing balances the two. Release 1.1 was not named on this build.
 The top's own cells take 7.62 mW at the workload (sign-off's ``power/instances.tsv``), so with
 four partitions at 38.10 mW sign-off gives the top 160.0 mW, 9.2% below release 1.0.
 
@@ -321,6 +321,82 @@ and the registers take 21.9 mW, 58% of the partition's power, and with the RTL f
 does not change them.
 
 The worst paths of the partition are in final_paths.
+
+Top fixes after top run 30
+--------------------------
+
+Three changes of the top's flow answer the two failed items and the hold target; the partition's
+flow is unchanged. Each was tried in the working copy from top run 30's globally placed database
+on partition run 26's views, so that the partition and the top's placement inputs were those of
+the fa53058 build.
+
+* Partition outputs (7fefecc). Each partition output with a load drives a ``BUFx2_ASAP7_75t_L``
+  of its own, placed 1 um outside the partition at the pin, as each spine-side input already has
+  a ``BUFx4_ASAP7_75t_L``. Top run 30's ECO round had sized the spine register behind
+  ``u_band2/out_data[39]`` up to ``SDFHx4`` after the round's load repair. The top places 656
+  output buffers, and the largest load on a partition output is now 2.67 fF at SS against 5 fF.
+* ``axi_clk`` skew (7fefecc). The free leaves below the divider's gate are balanced against the
+  lane-gated registers' mean, as ``clk``'s free leaves are: 40 delay buffers on 11 leaves, which
+  clock the AXI slave's registers with the register file's. The divider's gate may now pass its
+  target by the balance tolerance (10 ps). Top run 31, without that, moved the gate to a net
+  31.6 ps early where one 5.5 ps late was at hand; the register file then fed the shadow's
+  registers early, and hold repair after the tree took 889 and 1,872 buffers at SS and FF against
+  355 and 1,084 in top run 30. Top run 31 was stopped during routing. Top run 32 takes the late
+  net: 404 and 1,383 hold buffers, with the top's hold margin at 14 ps instead of 12 ps, since
+  top run 30 had signed off 5.6 ps below its margin in ``shift``.
+* Fourth ECO round (61a1209). Sign-off of top run 32 (slack, clocks, electrical and power only)
+  passed the output load (2.67 fF) and the ``axi_clk`` port skew (60.8 ps against 88.9 ps), and
+  failed hold at FF by 0.2 ps::
+
+     fail hold/func/FF: -0.000166 ns (at least 0), u_spine/u_shadow/cfg_tone_upper_b0[20]$_SDFF_PN0_/QN
+       to u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[0].lane_q[3]$_DFF_P_/SI; 1 of 8435 endpoints miss
+
+  After the second (fast) round this path had +49.1 ps. The third round, at the slow corner,
+  sized the shadow register up to ``SDFHx2`` and buffered its functional loads for setup, and its
+  scan output's delay fell from 70.8 to 39.8 ps at FF, which that round cannot see. A fourth round
+  repairs hold at the fast corner alone after it. On top run 32's database (top run 33) it found
+  5 endpoints under 14 ps, inserted one buffer, and sign-off of the same four checks passed:
+  setup +12.4 ps at SS, hold +13.4 ps at FF in both modes, ``clk`` port skew 11.2 ps,
+  ``axi_clk`` 60.8 ps, clock-pin slew 50.8 ps at TT, and the top's own cells at 7.95 mW against
+  top run 30's 7.62 mW. Summed from sign-off's ``power/instances.tsv`` by instance name, the 656
+  output buffers take 0.23 mW, and the hold buffers (2,023 against 1,598), the clock delay
+  buffers (228 against 197) and the tree's buffers 0.10 mW more.
+
+Build at 2a33a54
+----------------
+
+``make signoff`` from a clean checkout of 2a33a54 took 2 h 43 min and printed::
+
+   PASS band-eco PASS signoff-brc_band PASS top-eco PASS views PASS signoff-brc_top PASS vt-share
+   PASS scan-shift FAIL flat-timing PASS check-floorplan PASS xcheck PASS check-images
+
+Partition run 28 repeats partition run 26: its final timing and views equal run 26's line for
+line, and sign-off gives the same figures (SIGNOFF PASS, setup +10.6 ps, hold +12.3 ps, 38.10 mW).
+``signoff run --release`` on it passed 29 items.
+
+Top run 34 repeats top run 33: SIGNOFF PASS with setup +12.4 ps at SS, hold +13.4 ps at FF in
+``func`` and ``shift``, ``clk`` port skew 11.2 ps and ``axi_clk`` 60.8 ps at SS, clock-pin slew
+50.8 ps at TT, IR drop 1.04% (VSS), the largest partition output load 2.67 fF, and 160.36 mW at
+the workload, 9.0% below release 1.0. ``signoff run --release`` on it passed 31 items. Scan shift passed on all 24 chains, the
+SLVT share of the final netlists is 6.3% in the partition and 1.6% in the top (406 of 25,828),
+and the views read back at SS with setup +12.4 ps and hold +32.4 ps in ``func``.
+
+Flat timing failed at SS on the top's share of one crossing::
+
+   spine to partition rst_n  u_band1 R0  52.9  649.8/639.9  159.2/222.0 ... FAIL top share
+   spine to partition rst_n  u_band3 MY  56.1  646.6/639.9  159.2/222.0 ... FAIL top share
+
+The reset from ``u_spine/main_reset_n`` reaches the south row's ``rst_n`` at 1,028.5 ps at SS,
+as in top run 30 (1,030.3 ps), while the spine registers' mean clock, from which the share counts,
+moved from 397.3 to 385.1 ps. The top's flow timed the pin against the partition's view, which
+left it 61.6 ps of slack, and not against the share, so no repair saw the 13.2 ps that the share
+lost. Release 1.1 was not named on this build.
+
+The fix, from 4d5aca6: ``flow/partition_share.tcl`` bounds each spine-side partition input
+in the top's slow sessions (after the tree, on global routes and in each ECO round at SS) by a
+``set_max_delay`` whose required time is the ``clk`` registers' mean plus the 639.9 ps share,
+where that is tighter than the view. On top run 34's database before its ECO rounds it bounded
+508 pins, and the reset into ``u_band1`` read -48.8 ps against the share there. No build has yet run it through its ECO rounds and flat timing.
 
 Not run or not checked
 ----------------------
