@@ -758,6 +758,15 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,724
      - release_1_1
+   * - brc_top 35
+     - ECO, four rounds, sign-off (slack, clocks, electrical, power)
+     - +12.5
+     - 0.0
+     - +13.5
+     - 0
+     - 0 (router)
+     - 56,724
+     - release_1_1
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -820,4 +829,5 @@ final timing before the ECO round equalled run 26's line for line and its sign-o
 but the build was stopped during the top's flow and its folder was not kept, so it has no row. Partition
 run 28 and top run 34 are those of ``make signoff`` at 2a33a54; they repeat partition run 26 and
 top run 33, and flat timing failed the top's share of the reset into the south row
-(release_1_1).
+(release_1_1). Top run 35 is top run 34's database before its ECO rounds with the four
+rounds of 4d5aca6, built in the working copy.

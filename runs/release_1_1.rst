@@ -396,7 +396,14 @@ The fix, from 4d5aca6: ``flow/partition_share.tcl`` bounds each spine-side parti
 in the top's slow sessions (after the tree, on global routes and in each ECO round at SS) by a
 ``set_max_delay`` whose required time is the ``clk`` registers' mean plus the 639.9 ps share,
 where that is tighter than the view. On top run 34's database before its ECO rounds it bounded
-508 pins, and the reset into ``u_band1`` read -48.8 ps against the share there. No build has yet run it through its ECO rounds and flat timing.
+508 pins, and the reset into ``u_band1`` read -48.8 ps against the share there. Top run 35 runs
+the four ECO rounds of 4d5aca6 on that database in the working copy; ``make flat-timing`` on it
+with partition run 28 passed at both corners, the reset taking 629.9 ps (``u_band1``) and
+626.7 ps (``u_band3``) of the 639.9 ps share at SS, with the least top setup share slack of any
+crossing at +10.0 ps. Sign-off's slack, clocks, electrical and power checks on it passed: setup +12.5 ps at SS,
+hold +13.5 ps at FF in both modes, ``axi_clk`` port skew 61.0 ps, the largest partition output
+load 2.67 fF, and the top's own cells at 7.95 mW. A full build of 4d5aca6, where the bound also acts after the tree
+and on global routes, has not run.
 
 Not run or not checked
 ----------------------
