@@ -9,13 +9,14 @@ over AXI4-Lite on its west edge. What the block does at its ports is in the Gaya
 interface, and the arithmetic and timing behind it in the Gayageum-BRC specification. These
 notes give what the chip needs to place, clock, constrain, supply and test it.
 
-Unless a figure names another run, the figures below come from partition run 19 and top run 25,
-which ``make signoff`` built from a clean checkout of commit 01d4a47, and from their sign-off
-runs. ``brc_band`` gives SIGNOFF PASS on partition run 19 (setup +5.8 ps at SS, hold +10.6 ps at
-FF) and ``brc_top`` on top run 25 (setup +5.8 ps at SS, hold +7.6 ps at FF). The own checks of
-that ``make signoff`` (scan shift, flat timing, floorplan, four-state simulation and images)
-passed as well. A few figures come from other runs and name their run. The revision changed the halfbands' shifts
-and not the ports, pins, clocks or grid.
+Unless a figure names another run, the figures below come from partition run 29 and top run 36,
+which ``make signoff`` built from a clean checkout of commit 6d9fd90 (release 1.1), and from their
+sign-off runs. ``brc_band`` gives SIGNOFF PASS on partition run 29 (setup +10.6 ps at SS, hold
++12.3 ps at FF) and ``brc_top`` on top run 36 (setup +12.8 ps at SS, hold +13.6 ps at FF).
+The own checks of that ``make signoff`` (SLVT share, scan shift, flat timing, floorplan,
+four-state simulation and images) passed as well. Release 1.1 keeps release 1.0's outline, pins,
+pin orders, M7 reservation and port budgets. A few figures come from top run 15, an earlier
+build, and name their run.
 
 Band plan
 ---------
@@ -157,7 +158,7 @@ the rate of ``clk`` and is synchronous to it, so the chip must supply the phase:
   budget. The reasoning is in the Partition port budgets document, section AXI4-Lite timing at
   the block boundary.
 
-Sign-off of top run 25 measured the mean clock arrival at the spine's registers, counted from
+Sign-off of top run 36 measured the mean clock arrival at the spine's registers, counted from
 the ``clk`` pin:
 
 .. list-table::
@@ -168,17 +169,17 @@ the ``clk`` pin:
      - TT (ps)
      - FF (ps)
    * - ``clk``, ``func``
-     - 365.7
-     - 274.7
-     - 222.9
+     - 385.5
+     - 289.7
+     - 235.8
    * - ``axi_clk``, ``func``
-     - 373.4
-     - 281.9
-     - 230.4
+     - 408.5
+     - 310.3
+     - 255.3
    * - ``clk``, ``shift``
-     - 366.9
-     - 275.8
-     - 224.1
+     - 389.2
+     - 293.0
+     - 238.9
 
 Port timing
 -----------
@@ -283,7 +284,7 @@ chain passes from the spine's clock tree into the partition's.
   below.
 
 ``scripts/scan_shift.py`` shifted a pattern through every chain of the final netlists of
-partition run 19 and top run 25 (1,666 shift cycles), and every chain returned it:
+partition run 29 and top run 36 (1,672 shift cycles), and every chain returned it:
 
 .. list-table::
    :header-rows: 1
@@ -294,27 +295,27 @@ partition run 19 and top run 25 (1,666 shift cycles), and every chain returned i
      - Length
      - Polarity
    * - 0, 1, 2, 3
-     - 199, 200, 199, 200
+     - 186, 187, 187, 187
      - 1057, 1058, 1057, 1058
-     - 1256, 1258, 1256, 1258
-     - all true
+     - 1243, 1245, 1244, 1245
+     - inverting, inverting, true, inverting
    * - 4, 5, 6, 7
-     - 246, 247, 246, 247
+     - 284, 285, 285, 285
      - 1057, 1058, 1057, 1058
-     - 1303, 1305, 1303, 1305
-     - all inverting
+     - 1341, 1343, 1342, 1343
+     - inverting, inverting, true, inverting
    * - 8, 9, 10, 11
-     - 225, 225, 225, 226
+     - 193, 194, 194, 194
      - 1057, 1058, 1057, 1058
-     - 1282, 1283, 1282, 1284
-     - true, inverting, true, true
+     - 1250, 1252, 1251, 1252
+     - true, true, inverting, true
    * - 12, 13, 14, 15
-     - 287, 288, 287, 288
+     - 293, 294, 293, 294
      - 1057, 1058, 1057, 1058
-     - 1344, 1346, 1344, 1346
+     - 1350, 1352, 1350, 1352
      - all true
 
-The longest chain has 1,346 flops, 13.46 us of shift at 100 MHz.
+The longest chain has 1,352 flops, 13.52 us of shift at 100 MHz.
 
 Power
 -----
@@ -328,7 +329,7 @@ The 3% static drop per rail is the block's own, counted from its M7 supply pins.
 between the levels, since their drops add: 1.5% for the top grid down to the partitions' M5 pins
 and 1.5% inside each partition from those pins. The partition's analysis counts every bank as
 active at 3 mW, and the top's takes each partition at its power at the workload in partition
-run 19's sign-off (42.25 mW).
+run 29's sign-off (38.10 mW).
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +340,19 @@ run 19's sign-off (42.25 mW).
      - Run
    * - top grid, M7 pins to the partitions' pins
      - 1.5%
-     - 1.16% (8.09 mV)
-     - sign-off of top run 25
+     - 1.04% (7.29 mV)
+     - sign-off of top run 36
    * - partition grid, M5 pins to the cells
      - 1.5%
-     - 0.35% (2.45 mV)
-     - sign-off of partition run 19
+     - 0.31% (2.20 mV)
+     - sign-off of partition run 29
    * - block
      - 3%
-     - 1.51%
+     - 1.36%
      - sum of the two
 
 The drop in the chip's own grid up to the block's M7 pins is not part of this share. Sign-off of
-top run 25 gives 176.3 mW at the testbench workload, 169.0 mW of it in the four partitions.
+top run 36 gives 160.4 mW at the testbench workload, 152.4 mW of it in the four partitions.
 
 Chip tracks on M7
 -----------------
@@ -370,7 +371,7 @@ block has them at x = 255.656 - 0.192 * k um from its west edge.
   carry nothing of the block's.
 * ``make check-m7-reservation`` (``scripts/check_m7_reservation.py``) reads the built abstract and
   GDS and fails if any M7 shape or obstruction reaches within 48 nm of a kept track's centre.
-  On top run 25 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,364 in the
+  On top run 36 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 15,069 in the
   GDS, and none on a kept track. On top run 15 it failed, as it should, on a copy of the abstract
   with one M7 obstruction over the kept track at x = 100.048 um and on a copy of the GDS with one
   M7 wire on that track.
@@ -387,7 +388,7 @@ The pins lie on three edges:
   partition rows.
 
 The position of every pin is in the Gayageum-BRC pin orders, which ``make pin-orders`` generates
-from the final top database. The committed tables come from top run 15, and top run 25's
+from the final top database. The committed tables come from top run 15, and top run 36's
 ``make views`` wrote the same tables. Sign-off of the top compares them with the tables that
 ``make views`` last wrote to ``build/views``.
 
@@ -402,7 +403,7 @@ Views
 ``make views`` builds the hand-off views in ``build/views`` (make variable ``VIEWS``) from the
 final databases of both levels after their ECO rounds: ``BAND_FINAL`` (``build/brc_band/eco``)
 and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. In ``make signoff``
-at fa53058 (top run 30) it took 2 min 36 s, one OpenROAD session at a time with four threads.
+at 6d9fd90 (top run 36) it took 2 min 12 s, one OpenROAD session at a time with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -475,37 +476,38 @@ Notes on the models:
   divider's clock gate, and the AXI arcs count from ``clk`` with the full insertion delay. The
   exception that this needs at the chip is under Port timing.
 * The top's models hold path delays without the constraints' 5% derate, so the chip applies its
-  own. On ``sum_data[0]`` at SS, top run 25's model gives 464.0 ps into 5.76 fF, where the views'
-  own timing with the derate gives 487.6 ps (1.051 times the arc). This one pin is checked
-  (``make views-readback``).
+  own. On ``sum_data[0]`` at SS, top run 36's model gives 490.8 ps into 5.76 fF, where the
+  views' own timing with the derate gives 515.7 ps (1.051 times the arc). This one pin is
+  checked (``make views-readback``).
 * The partition's models were written with the port delays' reference pins in place. On
-  ``out_data[0]`` into 5.76 fF at SS, partition run 19's model gives 392.2 ps, and models written
-  again from its views with and without the reference pins give 392.2 ps both. Written after the
-  session had been timed, the model gave arcs 14.5 ps longer, so ``flow/views.tcl`` writes it
-  first.
+  ``out_data[0]`` into 5.76 fF at SS, partition run 29's model gives 377.2 ps, and models written
+  again from its views with and without the reference pins give 377.2 ps both. Written after the
+  session had been timed, the model gave arcs 14.5 ps longer (partition run 19), so
+  ``flow/views.tcl`` writes it first.
 * The corners' SPEF files are equal, so the slow and fast views differ by the cell libraries
   alone.
 
 ``make views-readback`` reads the views back in OpenSTA (the kit's SS libraries,
 ``fakeram7_256x32``, ``brc_band_slow.lib``, ``brc_top.v``, each mode's SDC and
-``brc_top_slow.spef``). On top run 25's views it gave setup +5.8 ps and hold +19.7 ps at SS in
-``func``, as sign-off of top run 25 did, and setup +400.7 ps and hold +19.6 ps in ``shift``
-(sign-off: +398.5 ps and +19.2 ps, from a reference register 2 ps away).
+``brc_top_slow.spef``). On top run 36's views it gave setup +12.8 ps and hold +32.2 ps at SS in
+``func``, as sign-off of top run 36 did, and setup +334.1 ps and hold +36.7 ps in ``shift``
+(sign-off: +331.4 ps and +32.2 ps, from a reference register elsewhere).
 
 Abstract and flat figures
 -------------------------
 
 Figures of the top rest on the partitions' abstract and timing models wherever the top was timed
-or analysed alone, and we mark them as estimates for the partitions' part.
+or analysed alone, and are estimates for the partitions' part.
 
-* On the partition's models: the top's sign-off timing (setup +5.8 ps, hold +7.6 ps), the top's
-  own IR drop (1.16%, with each partition's current fed in at its centre line) and the top's
+* On the partition's models: the top's sign-off timing (setup +12.8 ps, hold +13.6 ps), the top's
+  own IR drop (1.04%, with each partition's current fed in at its centre line) and the top's
   Liberty models, whose arcs into and out of a partition come from the partition's model.
 * On the flat database: the flat timing across both levels (``make flat-timing`` on both final
   netlists with their extracted SPEF, every crossing within its budget shares, worst setup slack
-  115.5 ps at SS and worst hold slack 17.6 ps at FF), the scan shift through every chain, and the
+  79.8 ps at SS and worst hold slack 20.4 ps at FF, least share slack 11.1 ps on the partition's
+  side of its outputs at SS), the scan shift through every chain, and the
   GDS with its M7 check.
 * On the top's own cells alone: the clock arrivals at the spine's registers and the M7 abstract.
-* On the partition's own database: the partition's sign-off figures and its IR drop (0.35%). Its
+* On the partition's own database: the partition's sign-off figures and its IR drop (0.31%). Its
   banks have a typical view alone, derated by 10% either way, so its bank paths are estimates as
   well.

@@ -767,6 +767,24 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (router)
      - 56,724
      - release_1_1
+   * - brc_band 29
+     - ECO, sign-off
+     - +10.6
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_1
+   * - brc_top 36
+     - ECO, four rounds, sign-off
+     - +12.8
+     - 0.0
+     - +13.6
+     - 0
+     - 0 (sign-off)
+     - 56,724
+     - release_1_1
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -830,4 +848,6 @@ but the build was stopped during the top's flow and its folder was not kept, so 
 run 28 and top run 34 are those of ``make signoff`` at 2a33a54; they repeat partition run 26 and
 top run 33, and flat timing failed the top's share of the reset into the south row
 (release_1_1). Top run 35 is top run 34's database before its ECO rounds with the four
-rounds of 4d5aca6, built in the working copy.
+rounds of 4d5aca6, built in the working copy. Partition run 29 and top run 36 are those of ``make signoff``
+at 6d9fd90, release 1.1: partition run 29 repeats partition run 28, and every step passed
+(release_1_1).

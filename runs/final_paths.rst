@@ -4,6 +4,53 @@ Worst paths of the last sign-off runs
 Excerpts of sign-off's own reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
 times in ns, clock tree lines shortened to the leaf.
 
+Top run 36 (make signoff at 6d9fd90, release 1.1)
+-------------------------------------------------
+
+Partition run 29 of the same build repeats partition run 26 below.
+
+Setup at SS, +12.8 ps. The loop filter's integral product, from the integral gain's shadow
+register behind the shadow's loop gate through five ``FAx1`` of the product's carry-save tree,
+four of them swapped to SLVT by repair::
+
+   Startpoint: u_spine/u_shadow/shadow_gain_ki[2]$_SDFF_PN0_
+   Endpoint: u_spine/u_loop_filter/sum_ki_1[10]$_DFF_P_
+        1    1.4890    0.0146    0.0280    0.3493 ^ u_spine/u_shadow/u_loop_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+       16   30.2923    0.0437    0.0373    0.3866 ^ clkbuf_0_u_spine/u_shadow/loop_clk/Y (BUFx12_ASAP7_75t_L)
+        9    7.7253    0.0185    0.0485    0.4351 ^ clkbuf_4_2_0_u_spine/u_shadow/loop_clk/Y (BUFx12_ASAP7_75t_L)
+                       0.0188    0.0012    0.4363 ^ u_spine/u_shadow/shadow_gain_ki[2]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.6440    0.0340    0.0673    0.5037 ^ u_spine/u_shadow/shadow_gain_ki[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+        ...
+        1    6.3313    0.1868    0.1446    1.0846 v _34253_/SN (FAx1_ASAP7_75t_SL)
+        ...
+                       0.0221    0.0001    1.2020 v u_spine/u_loop_filter/sum_ki_1[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.2020   data arrival time
+        1    1.1223    0.0115    0.0197    1.1723 ^ u_spine/u_loop_filter/g_stage_gate[1].u_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+                       0.0197    0.0020    1.2363 ^ u_spine/u_loop_filter/sum_ki_1[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0270    1.2093   clock uncertainty
+                                 0.0246    1.2339   clock reconvergence pessimism
+                                -0.0192    1.2148   library setup time
+                                           0.0128   slack (MET)
+
+The launch register is clocked 87 ps after the shadow's loop gate's ``GCLK``, through two levels
+of the tree that the builder drove below the gate. In top run 25 a relay buffer on the gate's long
+output wire clocked it 140 ps after ``GCLK`` (review finding V2).
+
+Hold at FF, +13.6 ps in ``func`` and in ``shift``. The same scan path from the shadow into the
+CORDIC as in top run 34, with one hold buffer::
+
+   Startpoint: u_spine/u_shadow/cfg_tone_upper_b3[17]$_SDFF_PN0_
+   Endpoint: u_spine/u_cordic/result_angle[14]$_DFF_P_
+                       0.0129    0.0018    0.2170 ^ u_spine/u_shadow/cfg_tone_upper_b3[17]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+        2    3.0645    0.0234    0.0345    0.2515 v u_spine/u_shadow/cfg_tone_upper_b3[17]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.9277    0.0062    0.0174    0.2689 v hold10131/Y (BUFx2_ASAP7_75t_R)
+                       0.0062    0.0001    0.2690 v u_spine/u_cordic/result_angle[14]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                       0.0146    0.0031    0.2500 ^ u_spine/u_cordic/result_angle[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2580   clock uncertainty
+                                -0.0083    0.2497   clock reconvergence pessimism
+                                 0.0058    0.2554   library hold time
+                                           0.0136   slack (MET)
+
 Top run 34 (make signoff at 2a33a54)
 ------------------------------------
 

@@ -405,6 +405,103 @@ hold +13.5 ps at FF in both modes, ``axi_clk`` port skew 61.0 ps, the largest pa
 load 2.67 fF, and the top's own cells at 7.95 mW. A full build of 4d5aca6, where the bound also acts after the tree
 and on global routes, has not run.
 
+Build at 6d9fd90: release 1.1
+-----------------------------
+
+``make signoff`` from a clean checkout of 6d9fd90 took 2 h 46 min and printed::
+
+   PASS band-eco PASS signoff-brc_band PASS top-eco PASS views PASS signoff-brc_top PASS vt-share
+   PASS scan-shift PASS flat-timing PASS check-floorplan PASS xcheck PASS check-images
+
+Partition run 29 repeats partition run 28: its final timing reports and views equal run 28's byte
+for byte, and sign-off gives the same figures (SIGNOFF PASS, setup +10.6 ps, hold +12.3 ps,
+clock-pin slew 29.8 ps at TT, IR drop 0.31%, 38.10 mW). ``signoff run --release`` on it passed 29
+items.
+
+Top run 36 is the first full build with the share bound of 4d5aca6. The bound held 508
+spine-side partition pins after the tree (the ``clk`` registers' mean at 380.3 ps), on global
+routes (378.6 ps) and in the slow ECO rounds (387.2 and 386.1 ps). The four ECO rounds inserted
+158 buffers (load and slew repair at SS, no setup repair needed), 187 hold buffers at FF, 19
+buffers at SS and 2 hold buffers at FF. Sign-off gives SIGNOFF PASS with setup +12.8 ps at SS,
+hold +13.6 ps at FF in ``func`` and ``shift``, ``clk`` port skew 11.3 ps and ``axi_clk`` 60.6 ps
+at SS, clock-pin slew 50.7 ps at TT, IR drop 1.04% (VSS), the largest partition output load
+2.61 fF at SS, and 160.36 mW at the workload, 9.0% below release 1.0's 176.28 mW.
+``signoff run --release`` on it passed 31 items.
+
+Flat timing passed at both corners (``build/checks/flat``)::
+
+   spine to partition rst_n          u_band1 R0       79.8     622.9/639.9     159.2/222.0 ... ok
+   spine to partition rst_n          u_band3 MY       83.1     619.6/639.9     159.2/222.0 ... ok
+
+The reset into the south row's partitions now takes 622.9 and 619.6 ps of the top's 639.9 ps
+share at SS (649.8 and 646.6 ps in top run 34). The worst setup slack of a crossing is 79.8 ps
+at SS, the worst hold slack 20.4 ps at FF, and the least share slack 11.1 ps, on the partition's
+side of its outputs at SS. Scan shift passed on all 24 chains, the SLVT share of the final
+netlists is 6.3% in the partition (2,161 of 34,317) and 1.6% in the top (406 of 25,834), and the
+views read back at SS with setup +12.8 ps and hold +32.2 ps in ``func``. ``make views`` took
+2 min 12 s.
+
+Power by group at the workload, from sign-off's figures (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Clock tree
+     - Registers and clock gates
+     - Combinational
+     - Macros
+     - Total
+   * - ``brc_band``, partition run 19 (release 1.0)
+     - 2.97
+     - 10.37
+     - 16.59
+     - 12.32
+     - 42.25
+   * - ``brc_band``, partition run 29
+     - 2.85
+     - 9.61
+     - 13.32
+     - 12.32
+     - 38.10
+   * - ``brc_top``, top run 25 (release 1.0)
+     - 2.19
+     - 2.72
+     - 2.37
+     - 169.01
+     - 176.28
+   * - ``brc_top``, top run 36
+     - 2.24
+     - 2.67
+     - 3.04
+     - 152.41
+     - 160.36
+
+The macros are the banks in the partition and the four partitions in the top. Of the 15.9 mW
+saved at the top, 16.6 mW comes from the partitions (4.15 mW each: 3.27 mW of combinational
+power from the adder trees on ``FAx1``, 0.76 mW of registers and 0.12 mW of clock tree), while
+the top's own cells take 0.68 mW more (the partition output buffers, the hold buffers and the
+clock delay buffers, as under Top fixes after top run 30).
+
+Release 1.1 is commit 6d9fd90, built here.
+
+Power recovery probe
+--------------------
+
+A fourth attempt at the power target added ``repair_timing -recover_power 100`` after the setup
+repair of the partition's ECO round, and ran that round on partition run 28's database before its
+ECO round. The tool's lines, with ``report_power`` at SS before and after the recovery::
+
+   Total                  1.05e-01   8.48e-02   5.29e-04   1.91e-01 100.0%
+       final |     -0.1% |     2918 |    5.204 | u_nco/frequency[2]$_DFF_P_/D
+   [INFO RSZ-0141] Resized 2918 instances.
+   Total                  1.04e-01   8.46e-02   5.09e-04   1.89e-01 100.0%
+
+The tool's power estimate at SS, with its default activity, fell by 1%, and the session's setup
+slack from +10.4 to +5.2 ps, below release 1.0's +5.8 ps. At 1% of the partition's 13.3 mW of
+combinational power the four partitions would save about 0.5 mW, a third of the 1.7 mW that the
+target lacks, so the probe was stopped after its edits and not routed.
+
 Not run or not checked
 ----------------------
 
