@@ -55,7 +55,7 @@ Levels and units
 Units of the band partition, in data-flow order: ``brc_band_input``, ``brc_nco``, three
 ``brc_halfband`` instances (``u_hb1``, ``u_hb2``, ``u_hb3``), ``brc_band_output``,
 ``brc_capture``, two ``brc_bank`` instances (``u_bank0``, ``u_bank1``, each a wrapper of
-``fakeram7_256x32``) and ``brc_correlator``. Units of the spine: ``brc_clock_div``,
+``fakeram7_256x32`` and its clock gate) and ``brc_correlator``. Units of the spine: ``brc_clock_div``,
 two ``brc_reset_sync`` instances, ``brc_axi_slave``, ``brc_regfile``, ``brc_block_timer``,
 ``brc_band_sum``, ``brc_cordic``, ``brc_phase_error`` and ``brc_loop_filter``. Clock gates are
 ``brc_clock_gate`` instances, each a wrapper of one ICG cell (instance ``u_icg``).
@@ -435,6 +435,12 @@ so an invalid sample is stored as zero with its valid bit clear. The write of bl
 address. The window is written and read twice within its own block, so each bank is idle
 in every other block and keeps the previous window until then.
 
+A bank's clock runs only in the cycles in which its ``ce_in`` is high: block cycles 0 to 255
+and 257 to 768 of the blocks that use it, 768 of every 8,192 cycles in steady operation. Its
+clock gate takes ``bank0_enable`` or ``bank1_enable`` from ``brc_capture`` in the cycle of each
+access, so the macro sees exactly the edges at which it is enabled, as it would with a free
+clock.
+
 Correlator
 ~~~~~~~~~~
 
@@ -752,10 +758,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates sit on the capture address, correlator, CORDIC, phase error, loop filter, shadow
-and register-file registers, which idle most of each block. Each gate's enable is the logic's
-own enable ORed with its domain's reset, so a synchronous reset always reaches the registers
-behind it. The shadow registers are the exception: their gate opens for a load or for the AXI
-reset, never for the main reset.
+and register-file registers, which idle most of each block, and on each bank's macro. Each
+gate's enable is the logic's own enable ORed with its domain's reset, so a synchronous reset
+always reaches the registers behind it. The shadow registers are one exception: their gate
+opens for a load or for the AXI reset, never for the main reset. The banks are the other: a
+bank's gate opens only for an access, since the macro has no reset and no state that a reset
+must clear, and an edge during reset would only cost power.
 
 Resets
 ------

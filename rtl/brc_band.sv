@@ -205,6 +205,7 @@ module brc_band #(
 
     brc_bank u_bank0 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (bank0_enable),
         .we_in   (bank_write),
         .addr_in (bank_address),
@@ -214,6 +215,7 @@ module brc_band #(
 
     brc_bank u_bank1 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (bank1_enable),
         .we_in   (bank_write),
         .addr_in (bank_address),
