@@ -1,17 +1,33 @@
 # MACRO CLOCK PINS
 # Clock pins of macros (banks, partitions) on the ungated clock, taken off their net before the tree
-# is built. Returns a list of {iterm net}.
+# is built. A bank whose pin hangs on a clock gate keeps gate and pin connected, and the gate's
+# clock input comes off instead: without its pin the gated net has no load, and the builder would
+# never see the bank. Returns a list of {iterm net}, the iterm being the macro's pin or its gate's.
 proc detach_macro_clocks {block} {
   set detached {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set gate [macro_clock_gate [$iterm getNet]]
+    if {$gate ne ""} {
+      set iterm [$gate findITerm CLK]
+      if {[$iterm getNet] eq "NULL"} continue
+    }
     lappend detached [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
   puts "macro clocks: [llength $detached] pins detached"
   return $detached
+}
+
+# The clock gate that drives a macro's clock net, or "".
+proc macro_clock_gate {net} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} { return [$driver getInst] }
+  }
+  return ""
 }
 
 # Nets of the tree below a root net, through buffers and inverters only, so that no net behind a
@@ -42,11 +58,24 @@ proc ungated_tree_nets {root} {
 # its own, of the leaf buffer's kind and fed from the leaf buffer's input net, rather than a place on
 # the leaf net: a bank's clock pin on a leaf net gave that leaf's registers up to 59.7 ps of slew at
 # TT (partition run 19, limit 60), against at most 31 ps on every leaf net without one.
+# A gated bank takes the leaf buffer's input net at its gate's clock input, and keeps the buffer
+# behind the gate: an ICGx2 driving the 25 fF pin alone gives about 90 ps of slew at TT.
 proc attach_macro_clocks {block detached} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach item $detached {
     lassign $item iterm root
-    lassign [$iterm getAvgXY] -> x y
+    set gate ""
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    } else {
+      set gate [$iterm getInst]
+      set pin ""
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} { set pin $load }
+      }
+      if {$pin eq ""} { error "clock gate [$gate getName] drives no macro" }
+    }
+    lassign [$pin getAvgXY] -> x y
     set best ""
     set best_distance 1e18
     foreach net [ungated_tree_nets $root] {
@@ -70,25 +99,41 @@ proc attach_macro_clocks {block detached} {
       error "leaf net [$best getName] has no buffer driving it"
     }
     set parent [[$leaf_buffer findITerm A] getNet]
-    set name "[[$iterm getInst] getName]_clock_buffer"
+    set name "[[$pin getInst] getName]_clock_buffer"
     regsub -all {[^A-Za-z0-9_]} $name _ name
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    # Beside the pin, outside the macro; detailed placement legalises it.
-    set box [[$iterm getInst] getBBox]
+    if {$gate eq ""} {
+      [$buffer findITerm A] connect $parent
+    } else {
+      set gated [$pin getNet]
+      $pin disconnect
+      [$buffer findITerm A] connect $gated
+      $iterm connect $parent
+    }
+    $pin connect $net
+
+    # Beside the pin, outside the macro, the gate one step further out; detailed placement
+    # legalises both.
+    set box [[$pin getInst] getBBox]
     if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
       set bx [expr {[$box xMax] + 2 * $units}]
+      set step [expr {2 * $units}]
     } else {
       set bx [expr {[$box xMin] - 3 * $units}]
+      set step [expr {-3 * $units}]
     }
     $buffer setLocation $bx [expr {$y - $units / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "macro clock: %s/clk on its own %s from %s, beside leaf %s, nearest register %.1f um away" \
-      [[$iterm getInst] getName] [[$leaf_buffer getMaster] getName] [$parent getName] [$best getName] \
+    if {$gate ne ""} {
+      $gate setLocation [expr {$bx + $step}] [expr {$y - $units / 2}]
+      $gate setPlacementStatus PLACED
+    }
+    puts [format "macro clock: %s/clk on its own %s%s from %s, beside leaf %s, nearest register %.1f um away" \
+      [[$pin getInst] getName] [[$leaf_buffer getMaster] getName] \
+      [expr {$gate eq "" ? "" : " behind [$gate getName]"}] [$parent getName] [$best getName] \
       [expr {$best_distance / double($units)}]]
   }
 }
