@@ -55,7 +55,7 @@ export ROUTE_SETUP_PASSES := 20
 # FINISHING
 export FILL_CELLS := $(foreach vt,$(LIBRARY_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-BACKEND_SCRIPTS := flow/platform.tcl flow/constraints.tcl flow/reports.tcl flow/partition_share.tcl $(CONSTRAINTS)
+BACKEND_SCRIPTS := flow/platform.tcl flow/constraints.tcl flow/reports.tcl flow/partition_share.tcl flow/clock_pins.tcl $(CONSTRAINTS)
 
 .PHONY: band-cts band-route band-final band-views band-eco band-gds top-cts top-route top-final top-eco top-gds gds
 
@@ -170,8 +170,11 @@ $(TOP)/eco/routed_hold.odb: $(TOP)/eco/routed_last.odb $(TOP)/eco/routed_last.sp
 $(TOP)/eco/fill.odb: $(TOP)/eco/routed_hold.odb flow/fill.tcl flow/platform.tcl
 	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND_FINAL) $(OPENROAD) -log $(TOP)/eco/fill.log flow/fill.tcl
 
+# The finished top is timed at the slow corner once more, after the fourth round, and fails below the
+# flow's setup margin.
 $(TOP)/eco/final.odb: $(TOP)/eco/fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
-	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND_FINAL) CORNERS="$(CORNERS_REPAIR_TOP)" $(OPENROAD) -log $(TOP)/eco/final.log flow/final.tcl
+	DESIGN=brc_top INPUT=$< OUTPUT=$@ BAND_VIEWS=$(BAND_FINAL) CORNERS="$(CORNERS_REPAIR_TOP)" SETUP_FLOOR=$(SETUP_MARGIN) \
+	  $(OPENROAD) -log $(TOP)/eco/final.log flow/final.tcl
 
 # The ECO round's views, one session a corner, for the top.
 $(BAND)/eco/views.done: $(BAND)/eco/final.odb flow/views.tcl $(CONSTRAINTS)

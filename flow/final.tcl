@@ -36,3 +36,15 @@ foreach corner [sta::scenes] {
 report_stage final
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+
+# SETUP FLOOR
+# The top's last ECO round repairs hold at the fast corner alone, so nothing before this stage
+# times its setup at the slow corner. Below the floor the stage fails and its database goes.
+if {[info exists ::env(SETUP_FLOOR)]} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  if {$setup < $::env(SETUP_FLOOR)} {
+    file delete $::env(OUTPUT)
+    error [format "final: setup WNS %.1f ps at the slow corner is below the floor of %s ps" $setup $::env(SETUP_FLOOR)]
+  }
+  puts [format "final: setup WNS %.1f ps at the slow corner, floor %s ps" $setup $::env(SETUP_FLOOR)]
+}
