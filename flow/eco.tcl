@@ -17,9 +17,10 @@ set stage [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "hold"
 foreach corner [sta::scenes] {
   read_spef -corner $corner [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$source_directory/final_$corner.spef"}]
 }
-if {$design eq "brc_top" && "slow" in [sta::scenes]} {
+if {$design eq "brc_top"} {
   source flow/partition_share.tcl
-  bound_partition_inputs $::env(PARTITION_INPUT_SHARE)
+  if {"slow" in [sta::scenes]} { bound_partition_inputs $::env(PARTITION_INPUT_SHARE) }
+  bound_band_input_hold $::env(BAND_VIEWS)
 }
 # A round may carry a label of its own, so that its reports do not overwrite an earlier round's.
 set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : $stage}]

@@ -15,6 +15,8 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/partition_share.tcl
+bound_band_input_hold $::env(BAND_VIEWS)
 report_stage $::env(STAGE)_before_fast_hold
 
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \

@@ -1,3 +1,5 @@
+source flow/clock_pins.tcl
+
 # PARTITION INPUT SHARE
 # The partition's SDC gives each spine-side input 639.9 ps after the spine registers' mean clock
 # (its input delay), and flat timing holds the top to that share. The top's sessions time the pin
@@ -30,5 +32,39 @@ proc bound_partition_inputs {share} {
   }
   puts [format "partition input share: %d pins bounded to %.1f ps after the clk registers' mean (%.1f ps)" \
     $bounded $share $mean]
+  return $bounded
+}
+
+# BAND INPUT HOLD SHARE
+# A band input's path from the block's port must reach the partition pin no earlier than the
+# partition's mean register clock, which flat timing holds the top to. The partition's view allows
+# far earlier, so the top's hold repair never saw this share, and a fixed count of delay buffers
+# behind the north row's port buffers met it until the partitions' clocks moved by 25 ps between
+# releases. Each band input pin gets a set_min_delay whose required time is the partition's clock
+# pin arrival plus its view's insertion delay, with the capture side's terms taken off as above,
+# so that hold repair gives each pin the delay that it needs. Called with one corner loaded.
+proc bound_band_input_hold {views} {
+  if {[llength [sta::scenes]] != 1} { error "band input hold share: bound with [llength [sta::scenes]] corners loaded" }
+  set corner [lindex [sta::scenes] 0]
+  set insertion [partition_insertion $views/brc_band_$corner.lib]
+  set bounded 0
+  set pins 0
+  foreach inst [get_cells -filter "ref_name == brc_band" u_band*] {
+    set bound [expr {[pin_latency "[get_name $inst]/clk" $corner] + $insertion}]
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![string match in_* [get_property $pin lib_pin_name]]} continue
+      set ends [find_timing_paths -to $pin -path_delay min]
+      if {![llength $ends]} continue
+      set end [lindex $ends 0]
+      if {$end eq "NULL" || [$end is_unconstrained] || ![$end is_check]} continue
+      incr pins
+      set required [sta::time_sta_ui [$end data_required_time]]
+      if {$bound <= $required} continue
+      set_min_delay [expr {$bound - $required}] -to $pin
+      incr bounded
+    }
+  }
+  puts [format "band input hold share: %d of %d pins bounded to their partition's clock pin plus %.1f ps (%s)" \
+    $bounded $pins $insertion $corner]
   return $bounded
 }

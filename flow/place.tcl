@@ -12,48 +12,6 @@ source flow/constraints.tcl
 # At the top, the band inputs' buffers find rows in the strip along the north edge.
 buffer_ports
 
-# BAND INPUT DELAY
-# The band inputs' budget asks the top for a minimum delay from the port to the partition pin at FF
-# and allows it 550 ps at SS. The north row's band pins lie right under the port strip, so a band
-# input's path to them is its port buffer alone. Flat timing counts the top's share from the
-# spine's registers' mean clock, the reference that the integration notes give the chip. On top
-# run 27, with four BUFx2 in the strip behind each north-row port buffer and one behind each
-# south-row one, the top's hold share at FF was +31.5 ps in the north row and +27.4 ps in the
-# south row, while a south-row input took 556.7 ps at SS. One buffer moves these by about 8 ps at
-# FF and 18 ps at SS, so the north row keeps three buffers and the south row none.
-set band_delay_buffers {north 3 south 0}
-if {$::env(DESIGN) eq "brc_top"} {
-  set block [ord::get_db_block]
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-  set delayed {north 0 south 0}
-  foreach bterm [$block getBTerms] {
-    if {![string match band* [$bterm getName]]} continue
-    foreach port_load [[$bterm getNet] getITerms] {
-      set buffer [$port_load getInst]
-      set net [[$buffer findITerm Y] getNet]
-      set row ""
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[[$inst getMaster] getName] ne "brc_band"} continue
-        set row [expr {[lindex [$inst getLocation] 1] > $middle ? "north" : "south"}]
-      }
-      if {$row eq ""} continue
-      # Each insertion puts the new buffer between the net's driver and the partition pin.
-      lassign [$buffer getLocation] x y
-      for {set k 0} {$k < [dict get $band_delay_buffers $row]} {incr k} {
-        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-          -buffer_name ${row}_delay_${k}_[dict get $delayed $row] -net_name ${row}_delay_net \
-          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-      }
-      dict incr delayed $row
-    }
-  }
-  dict for {row count} $delayed {
-    puts "$row row band inputs: $count inputs with [dict get $band_delay_buffers $row] delay buffers each"
-  }
-}
-
 # PARTITION PIN BUFFERS
 # The partition is timed with a BUFx4_ASAP7_75t_L behind 10 fF on every spine-side input, and its
 # views carry the ramp that this gives at SS (about 35 ps) as the pin's limit. Repair met it only
@@ -64,6 +22,8 @@ if {$::env(DESIGN) eq "brc_top"} {
 # assumes. The band inputs on the partitions' north edges have a ramp budget of their own, and the
 # clock pins have their own buffers.
 if {$::env(DESIGN) eq "brc_top"} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set pin_buffers 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "brc_band"} continue

@@ -40,6 +40,7 @@ if {$level eq "TOP"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $directory/congestion_repair_setup.rpt
   estimate_parasitics -global_routing
+  bound_band_input_hold $::env(BAND_VIEWS)
 }
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
