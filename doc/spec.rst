@@ -920,8 +920,10 @@ RTL freeze and outline
 
 The RTL was frozen at commit c4fe70c. The revised band plan (see Band plan) is an RTL change
 after freeze, made for the design review's case R2-1 and for the image check that failed on the
-frozen design. The freeze is declared again at the commit of that change, 69fb7af. A later
-change is made as an ECO only where it is asked for as one.
+frozen design. The freeze is declared again at the commit of that change, 69fb7af. The bank
+clock gates (see Clock gating) are a second change after freeze, made for the top's power at the
+workload: the eight banks' clock pins took 24.2 mW, about 21.9 mW of it while disabled. The freeze is declared again at
+their commit, ba49e68. A later change is made as an ECO only where it is asked for as one.
 
 The outline stays as it was fixed at freeze. The band plan revision adds a shift setting to
 ``brc_halfband`` and no unit. The synthesized partition went from 42,330 to 42,741 cells, most
