@@ -45,6 +45,49 @@ if {$stage eq "eco"} {
 }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# HOLD LEFTOVERS
+# Hold repair can leave an endpoint below its margin (RSZ-0064) where setup has room: partition
+# run 30 kept band[1] at 10.1 ps of hold at FF with 45 ps of setup slack at SS. Each such endpoint
+# gets a buffer ahead of its pin, one at a time, while its setup slack at the slow corner stays
+# above the margin. A session without the slow corner cannot see that slack and leaves them.
+proc endpoint_slack {pin kind scene} {
+  set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+  if {![llength $ends] || [lindex $ends 0] eq "NULL"} { return 1e9 }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc mend_hold {hold_margin setup_margin buffer} {
+  set scenes [sta::scenes]
+  if {"slow" ni $scenes || "fast" ni $scenes} {
+    puts "hold leftovers: not mended, the session lacks the slow or the fast corner"
+    return 0
+  }
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_margin - 0.05}]]
+  set pins [lmap end $ends { get_full_name [$end pin] }]
+  set inserted 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    for {set round 0} {$round < 4} {incr round} {
+      set hold [endpoint_slack $pin min fast]
+      set setup [endpoint_slack $pin max slow]
+      if {$hold >= $hold_margin || $setup < $setup_margin + 30.0} break
+      set net [get_nets -of_objects $pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer -net [get_full_name $net] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name hold_mend -net_name hold_mend_net
+      incr inserted
+    }
+    puts [format "hold leftovers: %s at %.1f ps of hold (fast), %.1f ps of setup (slow)" $name \
+      [endpoint_slack $pin min fast] [endpoint_slack $pin max slow]]
+  }
+  puts "hold leftovers: [llength $pins] endpoints below the margin, $inserted buffers inserted"
+  return $inserted
+}
+mend_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) BUFx2_ASAP7_75t_L
 # Unchanged cells stay locked through legalization, so that only new and resized cells move. Tap
 # cells moved when every cell was free (top run 13).
 set locked {}
