@@ -77,6 +77,13 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"
 puts $handle "set_load 3.898"
 close $handle
 
+# ORDER
+# ABC's result depends on the order of the netlist that it reads, by up to 8% for the CORDIC, and
+# the full-adder step's JSON round trip sorts every module's cells and wires by name. The design is
+# sorted here once, so that counts with and without the full-adder cell start from one order.
+write_json $::env(OUTPUT_DIR)/sorted.json
+file delete $::env(OUTPUT_DIR)/sorted.json
+
 # FULL ADDERS AND ABC BY UNIT
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set adders_before $::env(OUTPUT_DIR)/fa_extracted.json
