@@ -96,3 +96,17 @@ signoff:
 	@$(call step,check-images,python3 model/check_images.py)
 	@tail -n 3 build/signoff/brc_band.log build/signoff/brc_top.log; cat $(SIGNOFF_STEPS)
 	@! grep -q ^FAIL $(SIGNOFF_STEPS)
+
+# BANK CLOCKS AND PINS
+# For the run records: each bank's clock arrival against the registers', the slack at its pins and
+# the hold buffers ahead of them, at SS and FF, one session a corner, with sign-off's instance power.
+BANK_POWER ?= build/signoff/brc_band/power/instances.tsv
+.PHONY: bank-report
+bank-report:
+	@mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+	  DESIGN=brc_band INPUT=$(CHECK_BAND)/final.odb SPEF=$(CHECK_BAND)/final_$$corner.spef CORNERS=$$corner \
+	    POWER=$(BANK_POWER) $(OPENROAD) -log $(CHECKS)/bank_report_$$corner.log \
+	    scripts/bank_report.tcl > /dev/null || { grep bank_report $(CHECKS)/bank_report_$$corner.log; exit 1; }; \
+	  grep '^bank_report' $(CHECKS)/bank_report_$$corner.log; \
+	done
