@@ -87,3 +87,40 @@ without ``brc_top_slow.spef`` it printed ``views_readback: missing in ...: brc_t
 ``views_readback: FAIL``, and on a copy whose ``brc_top_slow.lib`` lacks the ``sum_data[0]`` arc it
 printed ``views_readback: FAIL no clk to sum_data[0] arc in brc_top_slow.lib``. Both ended with
 exit code 1.
+
+Scan shift with a bank gate
+---------------------------
+
+``tests/cases/scan_break.tcl`` with ``BREAK=gate`` leaves the ``SE`` pin of one clock gate open.
+Release 1.2's bank gates sort first by name and clock only their macros, so the case now opens
+the first gate whose ``GCLK`` reaches a scan flop. On partition run 30's placed database it
+chose the capture's gate::
+
+   left SE of u_capture\/u_gate\/u_icg open
+
+``make scan-shift`` on that copy and a placed top then failed as it must, on the partition's
+chain 4 and the four top chains that pass through it::
+
+   FAIL chain  4: 528 flops, true; no pattern returned; 528 flops; simulation: pattern never returned
+   ...
+   scan_shift: FAIL
+
+The target's exit code was 2.
+
+Setup floor of the finished top
+-------------------------------
+
+The top's last ECO round repairs hold at FF alone, so ``flow/final.tcl`` times the finished top
+at SS and fails below ``SETUP_FLOOR`` (the flow's setup margin, 10 ps). Run on release 1.1's
+finished top (top run 36) with a floor of 20 ps, it stopped and removed its database::
+
+   Error: final.tcl, 50 final: setup WNS 12.8 ps at the slow corner is below the floor of 20 ps
+
+The exit code of make was 2. The 12.8 ps equals sign-off's setup slack of that build.
+
+Bank report
+-----------
+
+``make bank-report`` stops where sign-off's instance power is missing or has no ``instance`` and
+``total_w`` columns (``bank_report: /tmp/bad.tsv has no instance and total_w columns``), with
+exit code 2 from make both times.
