@@ -49,6 +49,11 @@ export SLEW_MARGIN_TOP := 10
 # 17), so the top's round keeps a quarter in hand.
 export SLEW_MARGIN_ECO_BAND := 0
 export SLEW_MARGIN_ECO_TOP := 25
+# Setup margin of the ECO rounds' setup repair, in ps. Routing the top's last slow round took its
+# setup from the repair's 10.4 ps to 8.5 ps (top run 38 at 2401a76), below the flow's margin that
+# the finished top is held to, so the top's rounds repair to 15 ps.
+export SETUP_MARGIN_ECO_BAND := $(SETUP_MARGIN)
+export SETUP_MARGIN_ECO_TOP := 15
 export ROUTE_SETUP_LIMIT := -60
 export ROUTE_SETUP_PASSES := 20
 

@@ -41,7 +41,7 @@ if {$stage eq "eco"} {
   if {$level eq "TOP"} { set_dont_use $weak_buffers }
   repair_design -slew_margin $::env(SLEW_MARGIN_ECO_$level)
   if {$level eq "TOP"} { unset_dont_use $weak_buffers }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_$level) -skip_buffer_removal
 }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
