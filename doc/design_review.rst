@@ -199,3 +199,68 @@ Each finding has a concrete case, and its fix is in the specification.
        1415.0390625 and 1981.93359375 MHz), on different bins in every band.
      - A model run with all three tones and 40 dB of leakage, its phase errors compared with
        those of single-tone runs
+
+Bank clock gates
+----------------
+
+The plan for release 1.2's bank clock gates was reviewed against the requirements and the
+released design (RTL, flow scripts and Liberty views) before the RTL change. The enable's
+cycle (first block after reset, bank swap, reset in mid-window), its setup at SS, the read data
+path and the power arithmetic held. Runs are those of the ``make signoff`` that release 1.2
+names (partition run 33, top run 39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The bank's ``clk`` pin is 25 fF. An ``ICGx2`` driving it alone gives 88 to 174 ps of
+       slew at TT and 81 to 88 ps of delay at SS, and nothing repairs it, so every bank input
+       would need about 115 ps of hold delay at FF.
+     - serious
+     - The gate's ``CLK`` takes release 1.1's bank buffer input (the leaf buffer's input net),
+       and the bank keeps its own clock buffer behind the gate.
+     - Sign-off's clock-pin slew at TT on the partition, and the bank pins' hold at FF in the
+       run record
+   * - B2
+     - The clock-tree step took every macro's clock pin off its net, which left the gate
+       driving nothing, so the builder never saw the bank and the step stopped.
+     - serious
+     - Where a clock gate drives a macro's clock net, the step takes the gate's ``CLK`` off and
+       puts it back, and gate, buffer and pin stay connected.
+     - The partition's tree built to the end, with each bank's pin reached through its gate in
+       the final netlist (sign-off's equivalence), and the banks' clock power in sign-off's
+       figures
+   * - B3
+     - With the gate's enable or test enable held high the macro is clocked every cycle, and
+       ``ce_in`` still guards every access, so both mutants pass the testbench. Test enable held
+       low passes too, since the testbench holds ``scan_en`` low.
+     - minor
+     - None in the design. The testbench is unchanged for this release, and each survivor is
+       listed in the testbench notes with the reason that it is equivalent at the ports.
+     - Sign-off's mutants
+   * - B4
+     - The scan-shift bad input opened the test enable of the first clock gate by name. A bank
+       gate sorts first and clocks no scan flop, so the broken netlist would pass.
+     - minor
+     - The bad input opens the first gate by name whose ``GCLK`` reaches a scan flop.
+     - The bad input, seen to fail again (own checks on bad inputs)
+   * - B5
+     - The specification's clock gating section did not name the banks or the bank gate's
+       reset rule.
+     - minor
+     - The section names the banks and states that the bank gate's enable is not ORed with
+       reset, because the macro has no state to clear. Capture and banks says when each
+       bank's clock runs.
+     - The specification
+   * - B6
+     - The workload runs seven blocks, bank 0 open in four windows and bank 1 in three, so the
+       saving is 5.43 mW a partition and the top is expected near 138.6 mW, not 5.5 mW.
+     - minor
+     - The expected figures are 5.43 mW a partition and about 21.7 mW at the top.
+     - Sign-off's power at the workload, by group and by bank, in the run record
