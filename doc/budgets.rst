@@ -159,13 +159,39 @@ earlier than the partition's mean clock arrival. The early arrival lies about 15
 25 ps (SS) before the mean, so that path needs about that much delay. The north row's pins lie
 right under the port strip, and in top run 15 the path there was the port buffer alone
 (``BUFx2_ASAP7_75t_L``, 10.3 ps at FF and 18.1 ps at SS), so the top's hold share came out at
--2.6 ps (FF) and -4.8 ps (SS). The south row's M7 wires gave it at least +4.7 ps (FF). A second
-buffer in the strip behind the port buffer left the share at -2.1 ps (FF, top run 17) and
--4.6 ps (FF, top run 20): the early arrival lay 25 ps (FF) before the north row's mean, and
-the partitions' mean clock arrival moved by about 3 ps between builds. The top's placement
-now puts a chain of three ``BUFx2_ASAP7_75t_L`` in the strip behind the port buffer of every
-band input of the north row. On top run 21 the top's hold share there is +15.1 ps (FF) and
-+32.8 ps (SS), and its setup share 507.2 ps of 550 ps at SS.
+-2.6 ps (FF) and -4.8 ps (SS). The south row's M7 wires gave it at least +4.7 ps (FF).
+
+The partition's timing view allows a band input to arrive far earlier than this, so the top's
+hold repair does not see the share by itself. Every top session that repairs hold therefore
+gives each band input pin a minimum delay, so that its data must reach the pin no earlier than
+the partition's clock pin arrival plus the insertion delay of the partition's timing view, and
+hold repair adds the delay that each pin needs. The main sessions bound the pins at the slow
+corner (after the clock tree, after routing, and in the first and third ECO rounds), and the
+fast sessions at the fast corner (the hold repair after the clock tree, and the second and
+fourth ECO rounds). In top run 37 every one of these sessions bounded all 100 band input pins,
+with the view's insertion delay at 196.6 ps (SS) and 122.8 ps (FF).
+
+Flat timing of top run 37 gives the top's shares of the band inputs below. The north row is
+``u_band0`` and ``u_band2``, and the south row ``u_band1`` and ``u_band3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Top's hold share, FF (ps)
+     - Top's hold share, SS (ps)
+     - Top's setup share used at SS, of 550 (ps)
+   * - north
+     - 6.5 to 18.1
+     - 30.7 to 51.9
+     - at most 533.7
+   * - south
+     - 13.8 to 16.1
+     - 32.9 to 35.6
+     - at most 528.0
+
+The least hold share, 6.5 ps at FF, is on ``in_q`` of ``u_band2``, and the most setup share on
+``in_i`` of ``u_band0``.
 
 Orientation
 -----------
@@ -390,9 +416,9 @@ path there.
 Flat timing of the final build
 ------------------------------
 
-``make flat-timing`` on the final databases of partition run 19 and top run 25, with extracted
-parasitics and propagated clocks. Worst of each group over both orientations and all four
-copies, as slack against each share:
+``make flat-timing`` on the final databases of top run 37 and of partition run 31, on which it
+was built, with extracted parasitics and propagated clocks. Worst of each group over both
+orientations and all four copies, as slack against each share:
 
 .. list-table::
    :header-rows: 1
@@ -408,61 +434,61 @@ copies, as slack against each share:
      - Ramp against its budget, slack (ps)
    * - band inputs
      - SS
-     - 115.5
-     - 18.3
-     - 97.2
+     - 120.3
+     - 16.3
+     - 95.9
      - 99.4
-     - 27.5
-     - 66.0
-     - 55.3
+     - 30.7
+     - 64.1
+     - 67.3
    * - spine to partition
      - SS
-     - 225.5
-     - 175.6
-     - 49.1
-     - 154.3
-     - 67.9
-     - 53.4
-     - 18.8
+     - 94.1
+     - 13.2
+     - 52.0
+     - 138.7
+     - 70.3
+     - 64.7
+     - 14.4
    * - partition to spine
      - SS
-     - 592.2
-     - 563.8
-     - 15.1
-     - 31.0
-     - 31.0
-     - 60.1
+     - 602.4
+     - 563.7
+     - 24.7
+     - 34.2
+     - 34.2
+     - 65.4
      - -
    * - band inputs
      - FF
-     - 278.7
-     - 76.5
+     - 286.8
+     - 83.2
      - 202.2
-     - 35.4
-     - 15.9
-     - 19.0
-     - 127.6
+     - 25.3
+     - 6.5
+     - 16.2
+     - 134.6
    * - spine to partition
      - FF
-     - 541.5
-     - 403.3
-     - 134.7
-     - 50.2
-     - 23.7
-     - 20.7
-     - 28.7
+     - 433.1
+     - 284.1
+     - 137.4
+     - 54.1
+     - 30.9
+     - 21.1
+     - 26.7
    * - partition to spine
      - FF
-     - 707.3
-     - 588.9
-     - 113.1
-     - 17.6
-     - 17.6
-     - 28.8
+     - 713.5
+     - 590.1
+     - 120.1
+     - 18.6
+     - 18.6
+     - 30.6
      - -
 
-Top run 15, before the drivers and loads of the budget above were stated and before the north
-row's delay chain, missed two shares: the partition's side of the spine inputs took 234.4 ps of
+Top run 15, before the drivers and loads of the budget above were stated and before the top
+bounded the band inputs' hold share, missed two shares: the partition's side of the spine inputs took 234.4 ps of
 its 222 ps at SS (F1), and the top's hold share of the north row's band inputs was -4.8 ps at SS
 and -2.6 ps at FF (F2). Each run record from then on gives the flat timing of its build.
 

@@ -9,14 +9,16 @@ over AXI4-Lite on its west edge. What the block does at its ports is in the Gaya
 interface, and the arithmetic and timing behind it in the Gayageum-BRC specification. These
 notes give what the chip needs to place, clock, constrain, supply and test it.
 
-Unless a figure names another run, the figures below come from partition run 29 and top run 36,
-which ``make signoff`` built from a clean checkout of commit 6d9fd90 (release 1.1), and from their
-sign-off runs. ``brc_band`` gives SIGNOFF PASS on partition run 29 (setup +10.6 ps at SS, hold
-+12.3 ps at FF) and ``brc_top`` on top run 36 (setup +12.8 ps at SS, hold +13.6 ps at FF).
-The own checks of that ``make signoff`` (SLVT share, scan shift, flat timing, floorplan,
-four-state simulation and images) passed as well. Release 1.1 keeps release 1.0's outline, pins,
-pin orders, M7 reservation and port budgets. A few figures come from top run 15, an earlier
-build, and name their run.
+Unless a figure names another run, the figures below come from partition run 32 and top run 37
+of release 1.2, which ``make signoff`` built from clean checkouts, and from their sign-off runs.
+Top run 37 was built and signed off on partition run 31, whose netlist differs from partition
+run 32's only by the ten hold buffers that partition run 32's ECO round added. ``brc_band``
+gives SIGNOFF PASS on partition run 32 (setup +8.1 ps at SS, hold +11.6 ps at FF) and
+``brc_top`` on top run 37 (setup +12.9 ps at SS, hold +10.1 ps at FF). The own checks of the
+``make signoff`` that built top run 37 (SLVT share, scan shift, flat timing, floorplan,
+four-state simulation and images) passed as well. Release 1.2 keeps release 1.1's outline, pins,
+pin orders, M7 reservation and port budgets. A few figures come from earlier builds (top run 15,
+and partition run 29 and top run 36 of release 1.1) and name their run.
 
 Band plan
 ---------
@@ -158,7 +160,7 @@ the rate of ``clk`` and is synchronous to it, so the chip must supply the phase:
   budget. The reasoning is in the Partition port budgets document, section AXI4-Lite timing at
   the block boundary.
 
-Sign-off of top run 36 measured the mean clock arrival at the spine's registers, counted from
+Sign-off of top run 37 measured the mean clock arrival at the spine's registers, counted from
 the ``clk`` pin:
 
 .. list-table::
@@ -169,17 +171,17 @@ the ``clk`` pin:
      - TT (ps)
      - FF (ps)
    * - ``clk``, ``func``
-     - 385.5
-     - 289.7
-     - 235.8
+     - 365.4
+     - 272.7
+     - 219.9
    * - ``axi_clk``, ``func``
-     - 408.5
-     - 310.3
-     - 255.3
+     - 383.5
+     - 288.1
+     - 234.4
    * - ``clk``, ``shift``
-     - 389.2
-     - 293.0
-     - 238.9
+     - 368.3
+     - 275.1
+     - 222.2
 
 Port timing
 -----------
@@ -284,7 +286,7 @@ chain passes from the spine's clock tree into the partition's.
   below.
 
 ``scripts/scan_shift.py`` shifted a pattern through every chain of the final netlists of
-partition run 29 and top run 36 (1,672 shift cycles), and every chain returned it:
+partition run 31 and top run 37 (1,673 shift cycles), and every chain returned it:
 
 .. list-table::
    :header-rows: 1
@@ -295,27 +297,27 @@ partition run 29 and top run 36 (1,672 shift cycles), and every chain returned i
      - Length
      - Polarity
    * - 0, 1, 2, 3
-     - 186, 187, 187, 187
+     - 187, 187, 187, 188
      - 1057, 1058, 1057, 1058
-     - 1243, 1245, 1244, 1245
-     - inverting, inverting, true, inverting
+     - 1244, 1245, 1244, 1246
+     - true, inverting, true, true
    * - 4, 5, 6, 7
-     - 284, 285, 285, 285
+     - 284, 284, 284, 285
      - 1057, 1058, 1057, 1058
-     - 1341, 1343, 1342, 1343
-     - inverting, inverting, true, inverting
+     - 1341, 1342, 1341, 1343
+     - inverting, true, inverting, inverting
    * - 8, 9, 10, 11
-     - 193, 194, 194, 194
+     - 193, 193, 193, 193
      - 1057, 1058, 1057, 1058
-     - 1250, 1252, 1251, 1252
-     - true, true, inverting, true
+     - 1250, 1251, 1250, 1251
+     - true, inverting, true, inverting
    * - 12, 13, 14, 15
-     - 293, 294, 293, 294
+     - 294, 294, 294, 295
      - 1057, 1058, 1057, 1058
-     - 1350, 1352, 1350, 1352
-     - all true
+     - 1351, 1352, 1351, 1353
+     - inverting, true, inverting, inverting
 
-The longest chain has 1,352 flops, 13.52 us of shift at 100 MHz.
+The longest chain has 1,353 flops, 13.53 us of shift at 100 MHz.
 
 Power
 -----
@@ -329,7 +331,7 @@ The 3% static drop per rail is the block's own, counted from its M7 supply pins.
 between the levels, since their drops add: 1.5% for the top grid down to the partitions' M5 pins
 and 1.5% inside each partition from those pins. The partition's analysis counts every bank as
 active at 3 mW, and the top's takes each partition at its power at the workload in partition
-run 29's sign-off (38.10 mW).
+run 31's sign-off (32.65 mW).
 
 .. list-table::
    :header-rows: 1
@@ -340,19 +342,25 @@ run 29's sign-off (38.10 mW).
      - Run
    * - top grid, M7 pins to the partitions' pins
      - 1.5%
-     - 1.04% (7.29 mV)
-     - sign-off of top run 36
+     - 0.89% (6.25 mV)
+     - sign-off of top run 37
    * - partition grid, M5 pins to the cells
      - 1.5%
-     - 0.31% (2.20 mV)
-     - sign-off of partition run 29
+     - 0.34% (2.40 mV)
+     - sign-off of partition run 32
    * - block
      - 3%
-     - 1.36%
+     - 1.24%
      - sum of the two
 
 The drop in the chip's own grid up to the block's M7 pins is not part of this share. Sign-off of
-top run 36 gives 160.4 mW at the testbench workload, 152.4 mW of it in the four partitions.
+top run 37 gives 138.5 mW at the testbench workload, 130.6 mW of it in the four partitions.
+
+Each bank's clock is gated by the bank's enable, so a bank's clock pin switches only in the
+cycles in which the bank is accessed (768 of every 8,192 at the workload). This took the
+partition from 38.10 mW (partition run 29, release 1.1) to 32.65 mW at the workload in the
+sign-off of partition run 32, and the four partitions' part of the block's power from 152.4 mW
+(top run 36) to 130.6 mW. The IR analysis still counts every bank as active at 3 mW.
 
 Chip tracks on M7
 -----------------
@@ -371,7 +379,7 @@ block has them at x = 255.656 - 0.192 * k um from its west edge.
   carry nothing of the block's.
 * ``make check-m7-reservation`` (``scripts/check_m7_reservation.py``) reads the built abstract and
   GDS and fails if any M7 shape or obstruction reaches within 48 nm of a kept track's centre.
-  On top run 36 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 15,069 in the
+  On top run 37 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,942 in the
   GDS, and none on a kept track. On top run 15 it failed, as it should, on a copy of the abstract
   with one M7 obstruction over the kept track at x = 100.048 um and on a copy of the GDS with one
   M7 wire on that track.
@@ -388,7 +396,7 @@ The pins lie on three edges:
   partition rows.
 
 The position of every pin is in the Gayageum-BRC pin orders, which ``make pin-orders`` generates
-from the final top database. The committed tables come from top run 15, and top run 36's
+from the final top database. The committed tables come from top run 15, and top run 37's
 ``make views`` wrote the same tables. Sign-off of the top compares them with the tables that
 ``make views`` last wrote to ``build/views``.
 
@@ -402,8 +410,8 @@ Views
 
 ``make views`` builds the hand-off views in ``build/views`` (make variable ``VIEWS``) from the
 final databases of both levels after their ECO rounds: ``BAND_FINAL`` (``build/brc_band/eco``)
-and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. In ``make signoff``
-at 6d9fd90 (top run 36) it took 2 min 12 s, one OpenROAD session at a time with four threads.
+and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. In the ``make signoff``
+of top run 37 it took 2 min 3 s, one OpenROAD session at a time with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -499,15 +507,15 @@ Abstract and flat figures
 Figures of the top rest on the partitions' abstract and timing models wherever the top was timed
 or analysed alone, and are estimates for the partitions' part.
 
-* On the partition's models: the top's sign-off timing (setup +12.8 ps, hold +13.6 ps), the top's
-  own IR drop (1.04%, with each partition's current fed in at its centre line) and the top's
+* On the partition's models: the top's sign-off timing (setup +12.9 ps, hold +10.1 ps), the top's
+  own IR drop (0.89%, with each partition's current fed in at its centre line) and the top's
   Liberty models, whose arcs into and out of a partition come from the partition's model.
 * On the flat database: the flat timing across both levels (``make flat-timing`` on both final
   netlists with their extracted SPEF, every crossing within its budget shares, worst setup slack
-  79.8 ps at SS and worst hold slack 20.4 ps at FF, least share slack 11.1 ps on the partition's
-  side of its outputs at SS), the scan shift through every chain, and the
-  GDS with its M7 check.
+  94.1 ps at SS and worst hold slack 18.6 ps at FF, least share slack 6.5 ps on the top's hold
+  share of the north row's band inputs at FF), the scan shift through every chain, and the GDS
+  with its M7 check.
 * On the top's own cells alone: the clock arrivals at the spine's registers and the M7 abstract.
-* On the partition's own database: the partition's sign-off figures and its IR drop (0.31%). Its
+* On the partition's own database: the partition's sign-off figures and its IR drop (0.34%). Its
   banks have a typical view alone, derated by 10% either way, so its bank paths are estimates as
   well.
