@@ -785,7 +785,52 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,724
      - release_1_1
-
+   * - brc_band 30
+     - ECO, sign-off
+     - +8.9
+     - 0.0
+     - +9.7
+     - 0
+     - 0 (sign-off)
+     - 5,927
+     - release_1_2
+   * - brc_band 31
+     - ECO, sign-off
+     - +8.9
+     - 0.0
+     - +9.7
+     - 0
+     - 0 (sign-off)
+     - 5,927
+     - release_1_2
+   * - brc_top 37
+     - ECO, four rounds, sign-off
+     - +12.9
+     - 0.0
+     - +10.1
+     - 0
+     - 0 (sign-off)
+     - 56,732
+     - release_1_2
+   * - brc_band 32
+     - ECO, sign-off
+     - +8.1
+     - 0.0
+     - +11.6
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_2
+   * - brc_top 38
+     - ECO, four rounds, final (stopped below the setup floor)
+     - +8.5
+     - 0.0
+     - +19.3 (SS)
+     - 0
+     - 0 (router)
+     - 56,731
+     - release_1_2
+ROWS_39
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
 has 3,724 flip-flops in the partition, run 5 4,906, run 6 4,960 and runs 7 to 9 4,958. Top run 1 is on
@@ -851,3 +896,10 @@ top run 33, and flat timing failed the top's share of the reset into the south r
 rounds of 4d5aca6, built in the working copy. Partition run 29 and top run 36 are those of ``make signoff``
 at 6d9fd90, release 1.1: partition run 29 repeats partition run 28, and every step passed
 (release_1_1).
+
+Release 1.2 (release_1_2): partition run 30 was built in the working copy with the bank clock
+gates of ba49e68 and the tree step of 09d12a4, and its sign-off run passed every check but the
+record. Partition run 31 and top run 37 were built by ``make signoff`` at dc0e3ee, and every step
+passed; partition run 31 gives run 30's sign-off figures. Partition run 32 and top run 38 were built by ``make
+signoff`` at 2401a76, with the partition ECO round's hold mend; the top's setup floor stopped top
+run 38 at 8.5 ps. RUN_39_TEXT
