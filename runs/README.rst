@@ -830,7 +830,7 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (router)
      - 56,731
      - release_1_2
-ROWS_39
+
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
 has 3,724 flip-flops in the partition, run 5 4,906, run 6 4,960 and runs 7 to 9 4,958. Top run 1 is on
@@ -902,4 +902,5 @@ gates of ba49e68 and the tree step of 09d12a4, and its sign-off run passed every
 record. Partition run 31 and top run 37 were built by ``make signoff`` at dc0e3ee, and every step
 passed; partition run 31 gives run 30's sign-off figures. Partition run 32 and top run 38 were built by ``make
 signoff`` at 2401a76, with the partition ECO round's hold mend; the top's setup floor stopped top
-run 38 at 8.5 ps. RUN_39_TEXT
+run 38 at 8.5 ps. Partition run 33 and top run 39 are those of ``make signoff`` at c0411a9, which
+had not finished when this was written.
