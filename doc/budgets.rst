@@ -168,10 +168,10 @@ the partition's clock pin arrival plus the insertion delay of the partition's ti
 hold repair adds the delay that each pin needs. The main sessions bound the pins at the slow
 corner (after the clock tree, after routing, and in the first and third ECO rounds), and the
 fast sessions at the fast corner (the hold repair after the clock tree, and the second and
-fourth ECO rounds). In top run 37 every one of these sessions bounded all 100 band input pins,
+fourth ECO rounds). In top run 39 every one of these sessions bounded all 100 band input pins,
 with the view's insertion delay at 196.6 ps (SS) and 122.8 ps (FF).
 
-Flat timing of top run 37 gives the top's shares of the band inputs below. The north row is
+Flat timing of top run 39 gives the top's shares of the band inputs below. The north row is
 ``u_band0`` and ``u_band2``, and the south row ``u_band1`` and ``u_band3``.
 
 .. list-table::
@@ -182,15 +182,15 @@ Flat timing of top run 37 gives the top's shares of the band inputs below. The n
      - Top's hold share, SS (ps)
      - Top's setup share used at SS, of 550 (ps)
    * - north
-     - 6.5 to 18.1
-     - 30.7 to 51.9
-     - at most 533.7
+     - 7.6 to 18.1
+     - 30.0 to 49.4
+     - at most 532.8
    * - south
-     - 13.8 to 16.1
-     - 32.9 to 35.6
-     - at most 528.0
+     - 14.4 to 16.7
+     - 31.0 to 33.8
+     - at most 527.8
 
-The least hold share, 6.5 ps at FF, is on ``in_q`` of ``u_band2``, and the most setup share on
+The least hold share, 7.6 ps at FF, is on ``in_q`` of ``u_band0``, and the most setup share on
 ``in_i`` of ``u_band0``.
 
 Orientation
@@ -416,7 +416,7 @@ path there.
 Flat timing of the final build
 ------------------------------
 
-``make flat-timing`` on the final databases of top run 37 and of partition run 31, on which it
+``make flat-timing`` on the final databases of top run 39 and of partition run 33, on which it
 was built, with extracted parasitics and propagated clocks. Worst of each group over both
 orientations and all four copies, as slack against each share:
 
@@ -434,57 +434,57 @@ orientations and all four copies, as slack against each share:
      - Ramp against its budget, slack (ps)
    * - band inputs
      - SS
-     - 120.3
-     - 16.3
+     - 120.5
+     - 17.2
      - 95.9
-     - 99.4
-     - 30.7
-     - 64.1
-     - 67.3
+     - 96.8
+     - 30.0
+     - 64.2
+     - 67.2
    * - spine to partition
      - SS
-     - 94.1
-     - 13.2
-     - 52.0
-     - 138.7
-     - 70.3
-     - 64.7
-     - 14.4
+     - 100.7
+     - 19.8
+     - 49.0
+     - 139.7
+     - 71.0
+     - 65.8
+     - 14.7
    * - partition to spine
      - SS
-     - 602.4
-     - 563.7
+     - 600.7
+     - 563.6
      - 24.7
-     - 34.2
-     - 34.2
-     - 65.4
+     - 32.6
+     - 32.6
+     - 65.3
      - -
    * - band inputs
      - FF
-     - 286.8
-     - 83.2
+     - 288.5
+     - 84.9
      - 202.2
-     - 25.3
-     - 6.5
+     - 25.2
+     - 7.6
      - 16.2
      - 134.6
    * - spine to partition
      - FF
-     - 433.1
-     - 284.1
-     - 137.4
-     - 54.1
-     - 30.9
-     - 21.1
-     - 26.7
+     - 437.8
+     - 288.7
+     - 137.0
+     - 54.6
+     - 31.4
+     - 21.9
+     - 26.6
    * - partition to spine
      - FF
-     - 713.5
-     - 590.1
-     - 120.1
-     - 18.6
-     - 18.6
-     - 30.6
+     - 712.3
+     - 589.6
+     - 119.8
+     - 18.3
+     - 18.3
+     - 30.5
      - -
 
 Top run 15, before the drivers and loads of the budget above were stated and before the top

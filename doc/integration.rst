@@ -9,16 +9,14 @@ over AXI4-Lite on its west edge. What the block does at its ports is in the Gaya
 interface, and the arithmetic and timing behind it in the Gayageum-BRC specification. These
 notes give what the chip needs to place, clock, constrain, supply and test it.
 
-Unless a figure names another run, the figures below come from partition run 32 and top run 37
-of release 1.2, which ``make signoff`` built from clean checkouts, and from their sign-off runs.
-Top run 37 was built and signed off on partition run 31, whose netlist differs from partition
-run 32's only by the ten hold buffers that partition run 32's ECO round added. ``brc_band``
-gives SIGNOFF PASS on partition run 32 (setup +8.1 ps at SS, hold +11.6 ps at FF) and
-``brc_top`` on top run 37 (setup +12.9 ps at SS, hold +10.1 ps at FF). The own checks of the
-``make signoff`` that built top run 37 (SLVT share, scan shift, flat timing, floorplan,
-four-state simulation and images) passed as well. Release 1.2 keeps release 1.1's outline, pins,
-pin orders, M7 reservation and port budgets. A few figures come from earlier builds (top run 15,
-and partition run 29 and top run 36 of release 1.1) and name their run.
+Unless a figure names another run, the figures below come from partition run 33 and top run 39
+of release 1.2, which ``make signoff`` built from a clean checkout of commit c0411a9, and from
+their sign-off runs. ``brc_band`` gives SIGNOFF PASS on partition run 33 (setup +8.1 ps at SS,
+hold +11.6 ps at FF) and ``brc_top`` on top run 39 (setup +12.2 ps at SS, hold +9.3 ps at FF).
+The own checks of the ``make signoff`` that built top run 39 (SLVT share, scan shift, flat
+timing, floorplan, four-state simulation and images) passed as well. Release 1.2 keeps release
+1.1's outline, pins, pin orders, M7 reservation and port budgets. A few figures come from earlier
+builds (top run 15, and partition run 29 and top run 36 of release 1.1) and name their run.
 
 Band plan
 ---------
@@ -160,7 +158,7 @@ the rate of ``clk`` and is synchronous to it, so the chip must supply the phase:
   budget. The reasoning is in the Partition port budgets document, section AXI4-Lite timing at
   the block boundary.
 
-Sign-off of top run 37 measured the mean clock arrival at the spine's registers, counted from
+Sign-off of top run 39 measured the mean clock arrival at the spine's registers, counted from
 the ``clk`` pin:
 
 .. list-table::
@@ -171,17 +169,17 @@ the ``clk`` pin:
      - TT (ps)
      - FF (ps)
    * - ``clk``, ``func``
-     - 365.4
-     - 272.7
-     - 219.9
+     - 364.6
+     - 272.2
+     - 219.5
    * - ``axi_clk``, ``func``
-     - 383.5
-     - 288.1
+     - 383.6
+     - 288.2
      - 234.4
    * - ``clk``, ``shift``
-     - 368.3
-     - 275.1
-     - 222.2
+     - 367.6
+     - 274.7
+     - 221.9
 
 Port timing
 -----------
@@ -286,7 +284,7 @@ chain passes from the spine's clock tree into the partition's.
   below.
 
 ``scripts/scan_shift.py`` shifted a pattern through every chain of the final netlists of
-partition run 31 and top run 37 (1,673 shift cycles), and every chain returned it:
+partition run 33 and top run 39 (1,673 shift cycles), and every chain returned it:
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +329,7 @@ The 3% static drop per rail is the block's own, counted from its M7 supply pins.
 between the levels, since their drops add: 1.5% for the top grid down to the partitions' M5 pins
 and 1.5% inside each partition from those pins. The partition's analysis counts every bank as
 active at 3 mW, and the top's takes each partition at its power at the workload in partition
-run 31's sign-off (32.65 mW).
+run 33's sign-off (32.65 mW).
 
 .. list-table::
    :header-rows: 1
@@ -343,23 +341,23 @@ run 31's sign-off (32.65 mW).
    * - top grid, M7 pins to the partitions' pins
      - 1.5%
      - 0.89% (6.25 mV)
-     - sign-off of top run 37
+     - sign-off of top run 39
    * - partition grid, M5 pins to the cells
      - 1.5%
      - 0.34% (2.40 mV)
-     - sign-off of partition run 32
+     - sign-off of partition run 33
    * - block
      - 3%
      - 1.24%
      - sum of the two
 
 The drop in the chip's own grid up to the block's M7 pins is not part of this share. Sign-off of
-top run 37 gives 138.5 mW at the testbench workload, 130.6 mW of it in the four partitions.
+top run 39 gives 138.5 mW at the testbench workload, 130.6 mW of it in the four partitions.
 
 Each bank's clock is gated by the bank's enable, so a bank's clock pin switches only in the
 cycles in which the bank is accessed (768 of every 8,192 at the workload). This took the
 partition from 38.10 mW (partition run 29, release 1.1) to 32.65 mW at the workload in the
-sign-off of partition run 32, and the four partitions' part of the block's power from 152.4 mW
+sign-off of partition run 33, and the four partitions' part of the block's power from 152.4 mW
 (top run 36) to 130.6 mW. The IR analysis still counts every bank as active at 3 mW.
 
 Chip tracks on M7
@@ -379,7 +377,7 @@ block has them at x = 255.656 - 0.192 * k um from its west edge.
   carry nothing of the block's.
 * ``make check-m7-reservation`` (``scripts/check_m7_reservation.py``) reads the built abstract and
   GDS and fails if any M7 shape or obstruction reaches within 48 nm of a kept track's centre.
-  On top run 37 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,942 in the
+  On top run 39 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,894 in the
   GDS, and none on a kept track. On top run 15 it failed, as it should, on a copy of the abstract
   with one M7 obstruction over the kept track at x = 100.048 um and on a copy of the GDS with one
   M7 wire on that track.
@@ -396,7 +394,7 @@ The pins lie on three edges:
   partition rows.
 
 The position of every pin is in the Gayageum-BRC pin orders, which ``make pin-orders`` generates
-from the final top database. The committed tables come from top run 15, and top run 37's
+from the final top database. The committed tables come from top run 15, and top run 39's
 ``make views`` wrote the same tables. Sign-off of the top compares them with the tables that
 ``make views`` last wrote to ``build/views``.
 
@@ -411,7 +409,7 @@ Views
 ``make views`` builds the hand-off views in ``build/views`` (make variable ``VIEWS``) from the
 final databases of both levels after their ECO rounds: ``BAND_FINAL`` (``build/brc_band/eco``)
 and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. In the ``make signoff``
-of top run 37 it took 2 min 3 s, one OpenROAD session at a time with four threads.
+of top run 39 it took 2 min 8 s, one OpenROAD session at a time with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -484,12 +482,12 @@ Notes on the models:
   divider's clock gate, and the AXI arcs count from ``clk`` with the full insertion delay. The
   exception that this needs at the chip is under Port timing.
 * The top's models hold path delays without the constraints' 5% derate, so the chip applies its
-  own. On ``sum_data[0]`` at SS, top run 36's model gives 490.8 ps into 5.76 fF, where the
-  views' own timing with the derate gives 515.7 ps (1.051 times the arc). This one pin is
+  own. On ``sum_data[0]`` at SS, top run 39's model gives 466.7 ps into 5.76 fF, where the
+  views' own timing with the derate gives 490.4 ps (1.051 times the arc). This one pin is
   checked (``make views-readback``).
 * The partition's models were written with the port delays' reference pins in place. On
-  ``out_data[0]`` into 5.76 fF at SS, partition run 29's model gives 377.2 ps, and models written
-  again from its views with and without the reference pins give 377.2 ps both. Written after the
+  ``out_data[0]`` into 5.76 fF at SS, partition run 33's model gives 357.3 ps, and models written
+  again from its views with and without the reference pins give 357.3 ps both. Written after the
   session had been timed, the model gave arcs 14.5 ps longer (partition run 19), so
   ``flow/views.tcl`` writes it first.
 * The corners' SPEF files are equal, so the slow and fast views differ by the cell libraries
@@ -497,9 +495,9 @@ Notes on the models:
 
 ``make views-readback`` reads the views back in OpenSTA (the kit's SS libraries,
 ``fakeram7_256x32``, ``brc_band_slow.lib``, ``brc_top.v``, each mode's SDC and
-``brc_top_slow.spef``). On top run 36's views it gave setup +12.8 ps and hold +32.2 ps at SS in
-``func``, as sign-off of top run 36 did, and setup +334.1 ps and hold +36.7 ps in ``shift``
-(sign-off: +331.4 ps and +32.2 ps, from a reference register elsewhere).
+``brc_top_slow.spef``). On top run 39's views it gave setup +12.2 ps and hold +27.5 ps at SS in
+``func``, as sign-off of top run 39 did, and setup +368.5 ps and hold +27.8 ps in ``shift``
+(sign-off: +368.4 ps and +28.1 ps, from a reference register elsewhere).
 
 Abstract and flat figures
 -------------------------
@@ -507,12 +505,12 @@ Abstract and flat figures
 Figures of the top rest on the partitions' abstract and timing models wherever the top was timed
 or analysed alone, and are estimates for the partitions' part.
 
-* On the partition's models: the top's sign-off timing (setup +12.9 ps, hold +10.1 ps), the top's
+* On the partition's models: the top's sign-off timing (setup +12.2 ps, hold +9.3 ps), the top's
   own IR drop (0.89%, with each partition's current fed in at its centre line) and the top's
   Liberty models, whose arcs into and out of a partition come from the partition's model.
 * On the flat database: the flat timing across both levels (``make flat-timing`` on both final
   netlists with their extracted SPEF, every crossing within its budget shares, worst setup slack
-  94.1 ps at SS and worst hold slack 18.6 ps at FF, least share slack 6.5 ps on the top's hold
+  100.7 ps at SS and worst hold slack 18.3 ps at FF, least share slack 7.6 ps on the top's hold
   share of the north row's band inputs at FF), the scan shift through every chain, and the GDS
   with its M7 check.
 * On the top's own cells alone: the clock arrivals at the spine's registers and the M7 abstract.

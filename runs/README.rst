@@ -830,6 +830,24 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (router)
      - 56,731
      - release_1_2
+   * - brc_band 33
+     - ECO, sign-off
+     - +8.1
+     - 0.0
+     - +11.6
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_2
+   * - brc_top 39
+     - ECO, four rounds, sign-off
+     - +12.2
+     - 0.0
+     - +9.3
+     - 0
+     - 0 (sign-off)
+     - 56,732
+     - release_1_2
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -902,5 +920,6 @@ gates of ba49e68 and the tree step of 09d12a4, and its sign-off run passed every
 record. Partition run 31 and top run 37 were built by ``make signoff`` at dc0e3ee, and every step
 passed; partition run 31 gives run 30's sign-off figures. Partition run 32 and top run 38 were built by ``make
 signoff`` at 2401a76, with the partition ECO round's hold mend; the top's setup floor stopped top
-run 38 at 8.5 ps. Partition run 33 and top run 39 are those of ``make signoff`` at c0411a9, which
-had not finished when this was written.
+run 38 at 8.5 ps. Partition run 33 and top run 39 are those of ``make signoff``
+at c0411a9, release 1.2: partition run 33 repeats partition run 32, and every step passed
+(release_1_2).

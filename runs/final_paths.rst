@@ -4,6 +4,79 @@ Worst paths of the last sign-off runs
 Excerpts of sign-off's own reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
 times in ns, clock tree lines shortened to the leaf.
 
+Top run 39 (make signoff at c0411a9, release 1.2)
+-------------------------------------------------
+
+Setup at SS, +12.2 ps. A landing register of band 0's samples into the band sum's low pair
+adder, through its two wire repeaters and a carry chain of ``MAJx2`` cells::
+
+   Startpoint: u_spine/u_band_sum/land_data_b0[65]$_DFF_P_
+   Endpoint: u_spine/u_band_sum/pair_low[82]$_DFF_P_
+                       0.0325    0.0027    0.4111 ^ u_spine/u_band_sum/land_data_b0[65]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+        2    6.4211    0.0342    0.0677    0.4787 v u_spine/u_band_sum/land_data_b0[65]$_DFF_P_/QN (SDFHx4_ASAP7_75t_L)
+        1   10.4856    0.0254    0.0359    0.5146 v wire7218/Y (BUFx6f_ASAP7_75t_L)
+        2   12.8558    0.0280    0.0429    0.5574 v wire7217/Y (BUFx6f_ASAP7_75t_L)
+        2    2.6079    0.0204    0.0439    0.6014 v _18868_/Y (OR2x2_ASAP7_75t_L)
+        ...  ten MAJx2 of the carry chain
+        1   10.4815    0.0643    0.0473    1.1579 ^ _31639_/Y (XNOR2x2_ASAP7_75t_SL)
+                       0.0689    0.0097    1.1676 ^ u_spine/u_band_sum/pair_low[82]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                       0.0298    0.0024    1.2275 ^ u_spine/u_band_sum/pair_low[82]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0313    1.1798   library setup time
+                                           0.0122   slack (MET)
+
+Hold at FF, +9.3 ps in ``func`` and in ``shift``. A shadow register's scan output into a lane
+register of the register file, from ``clk`` to ``axi_clk``, behind one hold buffer::
+
+   Startpoint: u_spine/u_shadow/cfg_tone_upper_b0[6]$_SDFF_PN0_
+   Endpoint: u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[1].lane_q[5]$_DFF_P_
+        2    7.6308    0.0454    0.0447    0.2525 v u_spine/u_shadow/cfg_tone_upper_b0[6]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.9382    0.0072    0.0222    0.2747 v hold8840/Y (BUFx2_ASAP7_75t_R)
+                       0.0072    0.0001    0.2748 v u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[1].lane_q[5]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+        1    1.7003    0.0074    0.0135    0.2312 ^ u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[1].u_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+                       0.0075    0.0003    0.2640 ^ u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[1].lane_q[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0043    0.2655   library hold time
+                                           0.0093   slack (MET)
+
+Partition run 33 (make signoff at c0411a9, release 1.2)
+-------------------------------------------------------
+
+Partition run 33 repeats partition run 32 of 2401a76: its final netlist is the same file.
+
+Setup at SS, +8.1 ps. A configuration input into the correlator's tone word, behind four hold
+buffers that the repair at FF put on it, since the input's minimum delay is 0 ps::
+
+   Startpoint: cfg_tone_lower[22] (input port clocked by clk)
+   Endpoint: u_correlator/tone_lower_word[22]$_DFF_P_
+                                 0.6399    0.8778 v input external delay
+        1   11.9412    0.0352    0.0175    0.8954 v cfg_tone_lower[22] (in)
+        1    1.6368    0.0163    0.0408    0.9362 v hold11940/Y (BUFx2_ASAP7_75t_R)
+        1    0.5182    0.0104    0.0304    0.9666 v hold11646/Y (BUFx2_ASAP7_75t_R)
+        1    1.5243    0.0154    0.0312    0.9978 v hold10555/Y (BUFx2_ASAP7_75t_R)
+        1    0.9537    0.0103    0.0244    1.0221 v input9499/Y (BUFx2_ASAP7_75t_L)
+        1    1.0117    0.0126    0.0296    1.0517 v hold10556/Y (BUFx2_ASAP7_75t_R)
+                       0.0126    0.0001    1.0518 v u_correlator/tone_lower_word[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+        1    1.0875    0.0112    0.0204    1.0521 ^ u_correlator/u_config_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+                       0.0148    0.0001    1.1059 ^ u_correlator/tone_lower_word[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0190    1.0600   library setup time
+                                           0.0081   slack (MET)
+
+Hold at FF, +11.6 ps in ``func`` and in ``shift``. A scan input into the correlator's tone count,
+whose register sits behind the result gate::
+
+   Startpoint: scan_in[5] (input port clocked by clk)
+   Endpoint: u_correlator/tone_count[7]$_SDFF_PN0_
+                                 0.0000    0.1236 v input external delay
+        1    0.8773    0.0056    0.0124    0.1368 v hold11599/Y (BUFx2_ASAP7_75t_R)
+        1    0.8204    0.0054    0.0121    0.1489 v hold10545/Y (BUFx2_ASAP7_75t_R)
+        1    0.6424    0.0050    0.0118    0.1607 v hold11600/Y (BUFx2_ASAP7_75t_R)
+        1    2.1603    0.0084    0.0115    0.1722 v input9598/Y (BUFx2_ASAP7_75t_L)
+        1    2.4115    0.0100    0.0156    0.1877 v hold10546/Y (BUFx2_ASAP7_75t_R)
+                       0.0103    0.0008    0.1886 v u_correlator/tone_count[7]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+        1    1.5471    0.0070    0.0166    0.1300 ^ u_correlator/u_result_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+                       0.0106    0.0005    0.1641 ^ u_correlator/tone_count[7]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0049    0.1770   library hold time
+                                           0.0115   slack (MET)
+
 Top run 36 (make signoff at 6d9fd90, release 1.1)
 -------------------------------------------------
 

@@ -3,32 +3,32 @@ brc_band,bench_cycles,26013
 brc_band,bench_loop_latency_cycles,553
 brc_band,bench_samples_per_cycle,8
 brc_band,bench_updates_per_block,1
-brc_band,cell_area_um2,5177.1
+brc_band,cell_area_um2,5176.63
 brc_band,core_area_um2,12725.2
 brc_band,die_area_um2,13219.9
 brc_band,excepted_endpoints,0
 brc_band,exceptions,2
-brc_band,hold_slack_ns,0.012348
+brc_band,hold_slack_ns,0.01155
 brc_band,period_ns,0.8889
-brc_band,power_mw,38.1027
-brc_band,setup_slack_ns,0.010558
-brc_band,synth_cells,31275
-brc_band,timed_endpoints,17394
-brc_band,wire_length_um,170801
+brc_band,power_mw,32.6491
+brc_band,setup_slack_ns,0.008145
+brc_band,synth_cells,31330
+brc_band,timed_endpoints,17398
+brc_band,wire_length_um,173047
 brc_top,bench_cycles,26013
 brc_top,bench_loop_latency_cycles,553
 brc_top,bench_samples_per_cycle,8
 brc_top,bench_updates_per_block,1
-brc_top,cell_area_um2,3788.7
+brc_top,cell_area_um2,3795.95
 brc_top,core_area_um2,60636.5
 brc_top,die_area_um2,61770.9
 brc_top,excepted_endpoints,8
 brc_top,exceptions,6
-brc_top,hold_slack_ns,0.013613
+brc_top,hold_slack_ns,0.009254
 brc_top,max_delays_ns,0.8889
 brc_top,period_ns,0.8889
-brc_top,power_mw,160.357
-brc_top,setup_slack_ns,0.012784
+brc_top,power_mw,138.461
+brc_top,setup_slack_ns,0.012197
 brc_top,synth_cells,19966
 brc_top,timed_endpoints,17210
-brc_top,wire_length_um,237177
+brc_top,wire_length_um,236400
