@@ -73,7 +73,8 @@ leakage (0.129 mW) and 0.358 and 0.268 mW of clock power.
 Partition
 ---------
 
-Partition run 32 (``make signoff`` at 2401a76) gives SIGNOFF PASS:
+Partition run 32 (``make signoff`` at 2401a76) gives SIGNOFF PASS, and partition run 33 of the
+release build repeats it:
 
 .. list-table::
    :header-rows: 1
@@ -159,14 +160,14 @@ and the four partitions in the top:
      - 3.04
      - 152.41
      - 160.36
-   * - ``brc_top``, top run 37 (release 1.2)
+   * - ``brc_top``, top run 39 (release 1.2)
      - 2.16
      - 2.68
-     - 3.02
+     - 3.03
      - 130.60
-     - 138.45
+     - 138.46
 
-The partition saves 5.45 mW, all of it in the banks (5.43 mW was expected), and the limits'
+The partition saves 5.45 mW, 5.43 mW of it in the banks, as expected, and the limits'
 3 mW a bank for the IR analysis is part of the 6.89 mW that remains.
 
 The top's macros fall from 152.41 to 130.60 mW (four partitions at 32.65 mW), and its own
@@ -217,7 +218,80 @@ Review findings
 Build at c0411a9: release 1.2
 --------------------------------
 
-``make signoff`` from a clean checkout of c0411a9 (partition run 33, top run 39) has not finished. Top run 37 (``make signoff`` at dc0e3ee) passed every step and gave SIGNOFF PASS at both levels, with the top at 138.45 mW, setup +12.9 ps at SS and hold +10.1 ps at FF.
+``make signoff`` from a clean checkout of c0411a9 took 2 h 42 min and printed::
+
+   PASS band-eco PASS signoff-brc_band PASS top-eco PASS views PASS signoff-brc_top PASS vt-share
+   PASS scan-shift PASS flat-timing PASS check-floorplan PASS xcheck PASS check-images
+
+Partition run 33 repeats partition run 32: its final netlist is the same file, and sign-off
+gives the same figures. ``signoff run --release`` on it passed 29 items.
+
+Top run 39 met its setup floor::
+
+   final slow: setup WNS 12.2 TNS 0.0, hold WNS 19.3 TNS 0.0
+   final: setup WNS 12.2 ps at the slow corner, floor 10 ps
+
+Its four ECO rounds added 163, 205, 15 and 5 instances, and the third round, now repairing to
+15 ps, took setup from 6.2 ps on its estimates. Sign-off gives SIGNOFF PASS with setup +12.2 ps at
+SS (a landing register of the band sum into its pair adder), hold +9.3 ps at FF in ``func`` and
+``shift``, ``clk`` port skew 22.6 ps and ``axi_clk`` 64.0 ps at SS, clock-pin slew 31.3 ps at TT,
+IR drop 0.89% (VSS), the largest partition output load 2.75 fF at SS, and 138.46 mW at the
+workload, 21.5% below release 1.0's 176.28 mW. ``signoff run --release`` on it passed
+31 items.
+
+The worst hold path is a shadow register's scan output into a lane register of the register
+file, from ``clk`` to ``axi_clk`` behind one hold buffer::
+
+   Startpoint: u_spine/u_shadow/cfg_tone_upper_b0[6]$_SDFF_PN0_ (clk)
+   Endpoint: u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[1].lane_q[5]$_DFF_P_ (axi_clk)
+        2    7.6308    0.0454    0.0447    0.2525 v u_spine/u_shadow/cfg_tone_upper_b0[6]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.9382    0.0072    0.0222    0.2747 v hold8840/Y (BUFx2_ASAP7_75t_R)
+                       0.0075    0.0003    0.2640 ^ u_spine/u_regfile/g_band[0].u_tone_lower/g_lane[1].lane_q[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0108    0.2612   clock reconvergence pessimism
+                                           0.0093   slack (MET)
+
+Release 1.1's worst hold path was a shadow scan path into the CORDIC at +13.6 ps. The top's fast
+rounds repair hold to a margin of 14 ps on their own parasitics, where sign-off reads this path
+at 9.3 ps, above release 1.0's +7.6 ps.
+
+Flat timing passed at both corners. The worst setup slack of a crossing is 100.7 ps at SS (the
+reset into ``u_band1``, 620.1 ps of the top's 639.9 ps share), the worst hold slack 18.3 ps at FF,
+and the least share slack 7.6 ps, the top's hold share of the north row's band inputs at FF. The
+top's hold share of the band inputs is 7.6 to 18.1 ps at FF in the north row and 14.4 to 16.7 ps
+in the south row, and 30.0 ps or more at SS, and their setup share at SS at most 532.8 ps of
+550 ps. Scan shift passed on all 24 chains, the SLVT share of the final netlists is 6.4% in the
+partition (2,180 of 34,249) and 1.3% in the top (345 of 25,934), and the views read back at SS
+with setup +12.2 ps and hold +27.5 ps in ``func``. ``make views`` took 2 min 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 36 (release 1.1)
+     - Top run 39 (release 1.2)
+   * - setup at SS (ps)
+     - +12.8
+     - +12.2
+   * - hold at FF, func and shift (ps)
+     - +13.6
+     - +9.3
+   * - ``clk`` and ``axi_clk`` port skew at SS (ps)
+     - 11.3 and 60.6
+     - 22.6 and 64.0
+   * - clock-pin slew at TT (ps)
+     - 50.7
+     - 31.3
+   * - IR drop (VSS)
+     - 1.04%
+     - 0.89%
+   * - power at the workload (mW)
+     - 160.36
+     - 138.46
+   * - cells placed over both levels
+     - 138,553
+     - 138,717
+
+Release 1.2 is commit c0411a9, built here.
 
 Not run or not checked
 ----------------------
