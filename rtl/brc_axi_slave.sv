@@ -2,6 +2,7 @@
 module brc_axi_slave (
     input  logic        clk,
     input  logic        reset,
+    input  logic        reset_pin_n,
     input  logic        s_axi_awvalid,
     output logic        s_axi_awready,
     input  logic        s_axi_wvalid,
@@ -26,8 +27,14 @@ module brc_axi_slave (
     localparam logic [1:0] RESP_OKAY = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-    // This reset is the synchronizer's output itself, one edge ahead of the register file's, so
-    // that no handshake completes at an edge where the registers behind it are in reset.
+    // The ready and response flops clear at every edge that samples the AXI reset pin low, and
+    // stay clear until the synchronizer's output, one edge ahead of the register file's reset,
+    // releases them. BVALID and RVALID are therefore low from the first edge that samples the pin
+    // low, and no handshake completes after it while the pin is low or the registers behind the
+    // slave are in reset.
+    logic clear;
+
+    assign clear = reset || !reset_pin_n;
 
     // WRITE CHANNEL
     // Address and data are taken together, through one ready register for both channels.
@@ -38,7 +45,7 @@ module brc_axi_slave (
     assign write_enable = write_ready && s_axi_awvalid && s_axi_wvalid;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (clear) begin
             write_ready <= 1'b0;
             s_axi_bvalid <= 1'b0;
             s_axi_bresp <= RESP_OKAY;
@@ -67,7 +74,7 @@ module brc_axi_slave (
     end
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (clear) begin
             s_axi_arready <= 1'b0;
             s_axi_rvalid <= 1'b0;
             s_axi_rdata <= '0;

@@ -116,8 +116,8 @@ module brc_spine (
     assign main_reset = !main_reset_n;
     assign band_rst_n = main_reset_n;
 
-    // The AXI ready and response flops take the synchronizer's output, and the register file
-    // takes it one axi_clk edge later.
+    // The AXI ready and response flops take the synchronizer's output and, for the assertion,
+    // the pin itself; the register file takes the synchronizer's output one axi_clk edge later.
     assign axi_reset = !axi_reset_n_sync;
 
     always_ff @(posedge axi_clk) begin
@@ -166,6 +166,7 @@ module brc_spine (
     brc_axi_slave u_axi_slave (
         .clk           (axi_clk),
         .reset         (axi_reset),
+        .reset_pin_n   (s_axi_aresetn),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),
         .s_axi_wvalid  (s_axi_wvalid),

@@ -37,6 +37,8 @@ module brc_axi_master
     // SETTINGS
     logic hold_valid = 1'b0;             // keep the valids up through an AXI reset
     int   response_delay = 0;            // cycles of bvalid or rvalid before bready or rready, 0 for always ready
+    logic hold_response = 1'b0;          // keep bready and rready low
+    logic ready_in_reset = 1'b0;         // raise bready and rready while s_axi_aresetn is low
 
     // REQUEST FIELDS
     logic [7:0]  request_awaddr = 8'h0;
@@ -266,7 +268,9 @@ module brc_axi_master
         next_wdata = next_wvalid ? request_wdata : $urandom;
         next_wstrb = next_wvalid ? request_wstrb : 4'($urandom);
 
-        next_bready = (response_delay == 0) || (write_state == RESPONSE && seen_bvalid && write_wait >= response_delay);
+        next_bready = (ready_in_reset && !aresetn)
+                      || (!hold_response && ((response_delay == 0)
+                                             || (write_state == RESPONSE && seen_bvalid && write_wait >= response_delay)));
     end
 
     // READ CHANNEL
@@ -353,7 +357,9 @@ module brc_axi_master
 
         next_araddr = next_arvalid ? request_araddr : 8'($urandom);
 
-        next_rready = (response_delay == 0) || (read_state == RESPONSE && seen_rvalid && read_wait >= response_delay);
+        next_rready = (ready_in_reset && !aresetn)
+                      || (!hold_response && ((response_delay == 0)
+                                             || (read_state == RESPONSE && seen_rvalid && read_wait >= response_delay)));
     end
 
     function automatic int transfers_left();

@@ -70,12 +70,14 @@ module brc_axi_monitor
     end
 
     // RESET WINDOW
-    // Three synchronizer flops, then the ready and response-valid flops at the next edge and the
-    // rest of the slave one edge after that. chain[2] is the synchronized reset and chain[3] the
-    // reset of the rest of the slave, each as seen at the coming edge.
+    // The ready and response flops clear at every edge that samples s_axi_aresetn low, and stay
+    // clear through the synchronized reset, three flops later. The rest of the slave resets one
+    // edge after the synchronized reset. chain[2] is the synchronized reset and chain[3] the reset
+    // of the rest of the slave, each as seen at the coming edge.
     logic [3:0] chain = 4'b0;
+    logic       previous_pin_low = 1'b0;
 
-    assign slave_ready_reset = chain[2];
+    assign slave_ready_reset = chain[2] || !aresetn;
 
     // EDGE CHECKS
     logic        idle_expected = 1'b0;
@@ -103,8 +105,10 @@ module brc_axi_monitor
 
     always @(posedge aclk) begin
         logic [31:0] edge_number;
+        logic        pin_low;
         logic        ready_reset;
         logic        rest_reset;
+        logic        handshake_barred;
         logic        aw_done;
         logic        w_done;
         logic        ar_done;
@@ -114,8 +118,10 @@ module brc_axi_monitor
         logic [31:0] bits;
 
         edge_number = seen_cycle + 32'd1;
-        ready_reset = chain[2];
+        pin_low = !aresetn;
+        ready_reset = chain[2] || pin_low;
         rest_reset = chain[3];
+        handshake_barred = (pin_low && previous_pin_low) || rest_reset;
         aw_done = awvalid && seen_awready;
         w_done = wvalid && seen_wready;
         ar_done = arvalid && seen_arready;
@@ -128,11 +134,12 @@ module brc_axi_monitor
 
         if (armed) begin
             if (rest_reset) reset_edges++;
-            if (rest_reset && (aw_done || w_done || ar_done || b_done || r_done))
-                fail(edge_number, $sformatf("handshake completed while the slave is in reset (aw %0d w %0d ar %0d b %0d r %0d)",
+            if (handshake_barred && (aw_done || w_done || ar_done || b_done || r_done))
+                fail(edge_number, $sformatf("handshake completed after the AXI reset was sampled (aw %0d w %0d ar %0d b %0d r %0d)",
                                             aw_done, w_done, ar_done, b_done, r_done));
             if (idle_expected && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
-                fail(edge_number, "ready or response valid high after the AXI reset reached the ready flops");
+                fail(edge_number, $sformatf("ready or response valid high after the AXI reset was sampled (awready %0d arready %0d bvalid %0d rvalid %0d)",
+                                            seen_awready, seen_arready, seen_bvalid, seen_rvalid));
             if (seen_awready != seen_wready)
                 fail(edge_number, "awready and wready differ");
             if (seen_awready && !previous_both_valid)
@@ -217,6 +224,7 @@ module brc_axi_monitor
         end
 
         idle_expected = ready_reset;
+        previous_pin_low = pin_low;
         previous_both_valid = awvalid && wvalid;
         previous_arvalid = arvalid;
         previous_awready = seen_awready;

@@ -776,6 +776,10 @@ module brc_top_tb;
         u_master.hold_valid = 1'b0;
         u_master.response_delay = 0;
 
+        // AXI reset with a write and a read waiting for bready and rready, which stay low through
+        // the reset or rise after the first edge that samples it
+        for (int pass = 0; pass < 4; pass++) responses_waiting_at_reset(pass / 2, pass % 2);
+
         // AXI reset together with the main reset, both at minimum length
         for (offset = 0; offset < 2; offset++) begin
             axi_write(ADDR_GAIN, 32'h0BAD_F00D);
@@ -805,6 +809,81 @@ module brc_top_tb;
             wait_idle();
             wait_for_alignment();
         end
+    endtask
+
+    task automatic responses_waiting_at_reset(input bit ready_in_reset, input int parity);
+        int write_tag;
+        int read_tag;
+        int tags [2];
+        int start;
+        int release_at;
+        int first_edge;                  // first axi_clk edge that samples s_axi_aresetn low
+        int release_edge;                // first axi_clk edge that samples it high again
+        int waited;
+        axi_result_t result;
+
+        // Write and read accepted, responses held back
+        axi_write(ADDR_LIMIT_MAG, 32'h00C0_FFEE);
+        u_master.hold_response = 1'b1;
+        u_master.ready_in_reset = ready_in_reset;
+        write_tag = queue_write(int'(cycle), ADDR_TARGET2, 32'h0000_6600 + 32'(parity));
+        read_tag = queue_read(int'(cycle), ADDR_LIMIT_MAG);
+        waited = 0;
+        while (!(s_axi_bvalid && s_axi_rvalid) && waited < 40) begin
+            @(negedge clk);
+            waited++;
+        end
+
+        start = next_with_parity(int'(cycle) + 4, parity);
+        release_at = start + AXI_RESET_CYCLES;
+        first_edge = next_with_parity(start + 1, 1);
+        release_edge = next_with_parity(release_at + 1, 1);
+        schedule_reset(start, AXI_RESET_CYCLES, 1'b1);
+
+        wait_cycle(first_edge - 1);
+        if (!(s_axi_bvalid && s_axi_rvalid) || s_axi_bready || s_axi_rready)
+            fail($sformatf("responses not waiting before the AXI reset (bvalid %0d rvalid %0d bready %0d rready %0d)",
+                           s_axi_bvalid, s_axi_rvalid, s_axi_bready, s_axi_rready));
+
+        // Readies and response valids stay low from the first edge in reset until the ready flops
+        // leave reset, three axi_clk edges after the release edge.
+        for (int t = first_edge; t < release_edge + 6; t++) begin
+            wait_cycle(t);
+            if (s_axi_bvalid || s_axi_rvalid)
+                fail($sformatf("bvalid %0d rvalid %0d after the AXI reset was sampled at edge %0d", s_axi_bvalid,
+                               s_axi_rvalid, first_edge));
+            if (s_axi_awready || s_axi_wready || s_axi_arready)
+                fail($sformatf("a ready high after the AXI reset was sampled at edge %0d", first_edge));
+            if (t > first_edge && t < release_at && (s_axi_bready !== ready_in_reset || s_axi_rready !== ready_in_reset))
+                fail($sformatf("bready %0d rready %0d during the AXI reset, expected %0d", s_axi_bready, s_axi_rready,
+                               ready_in_reset));
+            if (t == release_at) begin
+                u_master.hold_response = 1'b0;
+                u_master.ready_in_reset = 1'b0;
+                tags[0] = queue_write(release_at, ADDR_GAIN, 32'h0000_0F00 + 32'(parity));
+                tags[1] = queue_read(release_at, ADDR_GAIN);
+            end
+        end
+
+        // Outcome of the waiting pair and of the first accesses
+        wait_idle();
+        result = bench_result[write_tag % 4096];
+        if (!result.accepted || !result.abandoned)
+            fail($sformatf("write waiting for bready at the AXI reset: accepted %0d, response %0d", result.accepted,
+                           !result.abandoned));
+        result = bench_result[read_tag % 4096];
+        if (!result.accepted || !result.abandoned)
+            fail($sformatf("read waiting for rready at the AXI reset: accepted %0d, response %0d", result.accepted,
+                           !result.abandoned));
+        foreach (tags[i]) begin
+            result = bench_result[tags[i] % 4096];
+            if (result.abandoned || result.accept_cycle != 32'(release_edge + 8))
+                fail($sformatf("access started at the AXI reset release (edge %0d): accepted at edge %0d, response %0d",
+                               release_edge, result.accept_cycle, !result.abandoned));
+        end
+        expect_read(ADDR_TARGET2, 32'h0, '1, "write waiting at the AXI reset");
+        expect_read(ADDR_LIMIT_MAG, 32'h0, '1, "after the AXI reset");
+        expect_read(ADDR_GAIN, 32'h0000_0F00 + 32'(parity), '1, "write at the AXI reset release");
     endtask
 
     task automatic report_sweep(input string kind, input int offset, input int start, input int tag);
