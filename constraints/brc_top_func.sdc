@@ -37,10 +37,8 @@ set_output_delay {*}$outside -max 355 [get_ports {sum_*}]
 set_output_delay {*}$outside -min 0 [get_ports {sum_*}]
 
 # AXI4-Lite, against the mean arrival of axi_clk at the AXI registers
-set axi_inputs {}
-foreach port [get_ports {s_axi_*}] {
-  if {[get_property $port direction] eq "input" && [get_name $port] ne "s_axi_aresetn"} { lappend axi_inputs $port }
-}
+# The AXI reset pin is among them, since the slave's ready and response flops sample it directly.
+set axi_inputs [get_ports {s_axi_*} -filter "direction == input"]
 set_input_delay {*}$outside_axi -max 890 $axi_inputs
 set_input_delay {*}$outside_axi -min 0 $axi_inputs
 set_output_delay {*}$outside_axi -max 890 [get_ports {s_axi_*} -filter "direction == output"]
@@ -52,15 +50,14 @@ set_input_delay {*}$outside -min 0 [get_ports {axi_phase scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 356 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# RESET PINS
-# Both reset pins may change at any time, and each is read only by the first of three synchronizer
-# flops on its domain's clock, which have no asynchronous clear. Both edges of a reset are therefore
-# taken synchronously, and the timing below covers the pin's path to that first flop.
+# MAIN RESET PIN
+# The pin may change at any time, and it is read only by the first of three synchronizer flops on
+# clk, which have no asynchronous clear. Both edges of the reset are therefore taken synchronously,
+# and the timing below covers the pin's path to that first flop.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$outside_axi 0 [get_ports s_axi_aresetn]
 # A change at the pin must reach the first flop within one clk period, so the path keeps that bound
 # in place of a setup check against an edge that the reset has no relation to.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 # The first flop may take a change one edge early, which only moves the reset by one cycle, so the
 # path has no hold relation.
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+set_false_path -hold -from [get_ports rst_n]

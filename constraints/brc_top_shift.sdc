@@ -25,21 +25,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set synchronous {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {rst_n s_axi_aresetn}} { lappend synchronous $port }
+  if {[get_name $port] ne "rst_n"} { lappend synchronous $port }
 }
 set_input_delay {*}$outside -max 4000 $synchronous
 set_input_delay {*}$outside -min 0 $synchronous
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# RESET PINS
-# Both reset pins may change at any time, and each is read only by the first of three synchronizer
-# flops without an asynchronous clear. Shift clocks every register on clk, the AXI reset's
-# synchronizer included.
-set_input_delay {*}$outside 0 [get_ports {rst_n s_axi_aresetn}]
+# MAIN RESET PIN
+# The pin may change at any time and is read only by the first of three synchronizer flops without
+# an asynchronous clear.
+set_input_delay {*}$outside 0 [get_ports rst_n]
 # A change at the pin must reach the first flop within one functional clk period, as in the
 # functional mode.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 # The first flop may take a change one edge early, which only moves the reset by one cycle, so the
 # path has no hold relation.
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+set_false_path -hold -from [get_ports rst_n]

@@ -516,8 +516,8 @@ Timing exceptions
 -----------------
 
 The table lists each exception in the sign-off constraints, with the endpoints it covers and
-its reason. The sign-off command counts six at the top, on eight endpoints (the two reset exceptions on two
-endpoints in each mode), and two at the partition, on none. The generated clock is listed as
+its reason. The sign-off command counts six at the top, on four endpoints (the two reset exceptions on one
+endpoint in each mode), and two at the partition, on none. The generated clock is listed as
 well, since it is defined on an inner pin.
 
 .. list-table::
@@ -543,18 +543,17 @@ well, since it is defined on an inner pin.
      - the shift mode holds the scan enable high, so every flop shifts and every clock gate is
        open
    * - top, ``func`` and ``shift``
-     - ``set_max_delay 888.9 -ignore_clock_latency -from {rst_n s_axi_aresetn}``
-     - ``u_spine/u_main_reset_sync/stage[0]`` and ``u_spine/u_axi_reset_sync/stage[0]``, pin
-       ``D``
-     - the reset pins may change at any time and are read only by the first flop of a
+     - ``set_max_delay 888.9 -ignore_clock_latency -from rst_n``
+     - ``u_spine/u_main_reset_sync/stage[0]``, pin ``D``
+     - the main reset pin may change at any time and is read only by the first flop of a
        three-flop synchronizer without asynchronous clear (specification, "Resets"). A change
        must reach that flop within one ``clk`` period, which the bound keeps in place of a
        setup check against an edge that the reset has no relation to
    * - top, ``func`` and ``shift``
-     - ``set_false_path -hold -from {rst_n s_axi_aresetn}``
+     - ``set_false_path -hold -from rst_n``
      - as above
      - a change that the first flop takes one edge early moves the synchronized reset by one
-       cycle only, and both edges of either reset may fall in any cycle
+       cycle only, and both edges of the reset may fall in any cycle
    * - partition, ``func``
      - ``set_case_analysis 0 scan_en``
      - every scan multiplexer and clock gate test input
@@ -564,7 +563,12 @@ well, since it is defined on an inner pin.
      - as above
      - as at the top
 
-The hold false path is the only exception inside one clock, since each reset pin's delay is
+The AXI reset pin has no exception. The AXI slave's ready and response flops sample it
+directly, so that they clear at the first ``axi_clk`` edge that samples it low, and it is
+therefore timed like every other AXI input, with 890 ps outside and a minimum of 0 ps, at those flops
+and at its synchronizer's first flop alike.
+
+The hold false path is the only exception inside one clock, since the main reset pin's delay is
 set against its own domain's clock. A proof (``make formal``, SymbiYosys with smtbmc and z3,
 run in CI) shows that ``brc_reset_sync`` passes its input to its output through exactly three
 flops: from the third edge on, the output equals the pin's value three edges earlier, so a

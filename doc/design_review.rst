@@ -50,9 +50,11 @@ plusargs (``+case=NAME`` or ``+test=NAME``).
      - ``s_axi_aresetn`` falling just after an edge left a registered ready high, so a write
        completed while the slave reset and was lost.
      - moderate
-     - Ready and response-valid flops clear at the first edge that sees the synchronized reset,
-       the rest of the slave one edge later.
-     - ``+test=axi_reset_sweep``
+     - Ready and response flops clear at every edge that samples ``s_axi_aresetn`` low and stay
+       clear through the synchronized reset, and the register file resets one edge after the
+       synchronizer's output, so no handshake completes after the first edge that samples the
+       pin low.
+     - ``+test=axi_reset_sweep`` (with responses waiting at the reset)
    * - DR-6
      - Gains and targets were read live, so a write during an update split the overlaps
        between old and new values, and two-transfer register pairs straddled a block.
@@ -119,8 +121,10 @@ run on the design as it stood.
        miss the ready flops or leave a runt pulse on a gated clock.
      - serious
      - Handled in the specification from the start: both edges of each reset pass three flops
-       with no asynchronous clear, and the latency is counted in the minimum reset length.
-     - ``+test=axi_reset_sweep``, and sign-off's crossing check on the final netlist
+       with no asynchronous clear, and the latency is counted in the minimum reset length. The
+       AXI slave's ready and response flops also sample ``s_axi_aresetn`` directly, and the pin
+       is timed against ``axi_clk`` like the other AXI inputs, so those flops meet setup and hold.
+     - ``+test=axi_reset_sweep``, and sign-off's crossing and timing checks on the final netlist
    * - R2-3
      - The shadow registers had no defined reset behaviour, so a main reset could clear them or
        copy a half-written configuration, and an AXI reset left the datapath on the old values.

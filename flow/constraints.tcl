@@ -10,10 +10,7 @@ set_false_path -setup -from [get_ports scan_en]
 # match, so the top's hold repair also sees them against that mean. Top run 13 missed hold in
 # shift at the fast corner by 5.8 ps on s_axi_wdata without it.
 if {$::env(DESIGN) eq "brc_top"} {
-  set axi_inputs {}
-  foreach port [get_ports {s_axi_*}] {
-    if {[get_property $port direction] eq "input" && [get_name $port] ne "s_axi_aresetn"} { lappend axi_inputs $port }
-  }
+  set axi_inputs [get_ports {s_axi_*} -filter "direction == input"]
   set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
 }
 

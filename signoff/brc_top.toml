@@ -62,9 +62,9 @@ reason = "every register is a 32-bit word, and the interface ignores the byte of
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "s_axi_aresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "both reset pins are asynchronous and enter only their three-flop synchronizers"
+reason = "the main reset pin is asynchronous and enters only its three-flop synchronizer; the AXI reset pin is timed against axi_clk like the other AXI inputs, since the slave's ready and response flops sample it directly"
 
 # PIN ORDERS
 # The committed tables equal the ones that make views writes from the final top.
