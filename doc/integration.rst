@@ -143,14 +143,15 @@ Clocks
 There is no other clock and no asynchronous clock domain. The AXI side runs at half
 the rate of ``clk`` and is synchronous to it, so the chip must supply the phase:
 
-* The chip drives ``axi_phase`` high in every other ``clk`` cycle, in the cycle before each rising
-  edge of its own AXI clock. ``axi_phase`` is a ``clk``-timed input like a band input.
+* The chip drives ``axi_phase`` high in the ``clk`` cycle that starts at each rising edge of its
+  AXI clock, so that it is sampled high at the ``clk`` edge before the next one. ``axi_phase`` is
+  a ``clk``-timed input like a band input.
 * The block registers ``axi_phase`` once and uses it as the enable of its clock gate, so
   ``axi_clk`` rises at the ``clk`` edge after the one that samples ``axi_phase`` high. Its rising
   edges then fall on those of the chip's AXI master.
 * No reset touches the divider, so neither reset can stop, speed up or re-phase ``axi_clk``.
-  ``axi_phase`` must keep toggling through both resets, because the AXI reset is taken on
-  ``axi_clk`` edges and the AXI side keeps working during a main reset.
+  ``axi_phase`` must keep toggling through both resets, because the AXI side keeps working
+  during a main reset and the AXI reset acts only on ``axi_clk`` edges (see Resets).
 * The chip's AXI master must run from the same source as ``clk`` and be clocked in step with the
   block's AXI registers, that is, with the block's insertion delay from the ``clk`` pin to those
   registers. Where the chip's tree cannot start the block's ``clk`` pin that much earlier, the
@@ -206,7 +207,7 @@ that insertion delay into its own budgets.
      - ``clk``
      - 355 ps output
      - 0 ps
-   * - ``s_axi_*`` inputs (``s_axi_aresetn`` aside)
+   * - ``s_axi_*`` inputs, ``s_axi_aresetn`` included
      - ``axi_clk``
      - 890 ps input
      - 0 ps
@@ -222,7 +223,7 @@ that insertion delay into its own budgets.
      - ``clk``
      - 356 ps output
      - 0 ps
-   * - ``rst_n``, ``s_axi_aresetn``
+   * - ``rst_n``
      - none
      - 888.9 ps from the pin to the first synchronizer stage
      - no hold check
@@ -242,8 +243,14 @@ netlist with its parasitics and the block's own constraints needs no such except
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the pins and released through three flops
-on their own clock. The chip may drive them from any clock.
+Both resets are active low. Each pin passes three flops on its domain's clock (``clk`` for
+``rst_n``, ``axi_clk`` for ``s_axi_aresetn``), which have no asynchronous clear, and both edges
+of a reset take that path. A reset therefore acts only while its clock runs, which for the AXI
+reset means while ``clk`` runs and ``axi_phase`` toggles, and a pulse that no edge samples is
+lost. The synchronizer's output follows the pin at the third edge that samples the new level.
+The chip may drive ``rst_n`` from any clock. The AXI slave's ready and response flops also
+sample ``s_axi_aresetn`` itself, so the chip must drive it from its AXI clock within the AXI
+input budget (see Port timing).
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +269,20 @@ on their own clock. The chip may drive them from any clock.
      - 16 ``axi_clk`` cycles (32 ``clk`` cycles)
 
 The lengths cover the synchronizers, the reset registers in the spine and the partitions, and
-the flush of every pipeline and filter delay line. While ``rst_n`` is low the band samples are
-ignored and ``sum_valid`` stays low. While ``s_axi_aresetn`` is low no AXI handshake completes.
-After ``rst_n`` is first sampled high at ``clk`` edge E0, the first band sample that the block
-uses is the one at the pins between edges E4 and E5 (step 0 of the Gayageum-BRC specification).
+the flush of every pipeline and filter delay line.
+
+* Main reset. ``sum_valid`` is low from ``clk`` edge A0 + 4 (A0 the first edge that samples
+  ``rst_n`` low) until step 0 comes out. Band samples taken at edges up to A0 - 16 still come
+  out with ``sum_valid`` high, and later ones do not. After ``rst_n`` is first sampled high at
+  ``clk`` edge E0, the first band sample that the block uses is the one at the pins between
+  edges E4 and E5 (step 0 of the Gayageum-BRC specification).
+* AXI reset. Let B0 be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low. The slave's
+  ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from B0 until the slave leaves
+  reset, and no handshake on any channel completes at an edge after B0 while the pin is low. A
+  transfer accepted at or before B0 whose response has not completed by B0 gets no response,
+  and a write accepted at or before B0 has reached its register, which the register file's
+  reset at B0 + 4 then clears. After the edge R that first samples the pin high, the first
+  handshake completes at R + 4 and none earlier.
 
 Scan
 ----

@@ -38,7 +38,7 @@ Top-level ports
    * - ``s_axi_aresetn``
      - in
      - 1
-     - async
+     - ``axi_clk``
      - west
      - AXI reset, active low
    * - ``bandK_i``, ``bandK_q`` (K = 0 to 3)
@@ -144,7 +144,7 @@ Band partition ports
      - in
      - 1
      - spine
-     - synchronized main reset, active low, synchronous
+     - synchronized main reset, active low, synchronous, low for at least 128 cycles
    * - ``band_id``
      - in
      - 2
@@ -223,7 +223,8 @@ Band partition ports
 
 ``tone_re``, ``tone_im``, ``tone_count`` and ``tone_upper`` hold their values between
 transfers. The ``cfg_*`` inputs change only in block cycle 0, except while the AXI reset loads
-the defaults.
+the defaults. ``out_valid`` and ``tone_valid`` are low from the second cycle after ``rst_n``
+falls until step 0 and the first transfer of block 0 come out.
 
 AXI4-Lite slave
 ---------------
@@ -238,8 +239,13 @@ The slave serves one write and one read at a time, and the two channels are inde
 * Read. When ``s_axi_arvalid`` is high, the slave raises ``s_axi_arready`` for one cycle and
   samples the register at that edge. ``s_axi_rvalid`` rises in the next cycle with the data and
   stays high until ``s_axi_rready``. No new read is accepted while ``s_axi_rvalid`` is high.
-* The ready outputs are registered. With the slave idle, a handshake completes at the second
-  ``axi_clk`` edge after the valid rises.
+* The ready outputs are registered. A ready output rises only after an edge that samples its
+  valid high (for writes, both valids). With the slave idle, a handshake completes at the second
+  ``axi_clk`` edge after the valid rises. A request that waits for its channel's response
+  completes at the first ``axi_clk`` edge after the response handshake, or at the second after
+  its valid rises if that is later.
+* After the ``axi_clk`` edge that first samples ``s_axi_aresetn`` high, the first handshake
+  completes at the fourth ``axi_clk`` edge, and none earlier.
 * Byte lanes whose ``s_axi_wstrb`` bit is low keep their value.
 * An address outside the map gets ``SLVERR`` for reads and writes. A read returns zero and a
   write changes nothing. A write to a read-only register gets ``OKAY`` and changes nothing.
@@ -264,11 +270,16 @@ Requests that meet
    * - read of a status register at the edge on which hardware updates it
      - the read returns the value from before the update
    * - main reset during a transfer
-     - the transfer completes, and status registers read their reset values from the edge after
-       the synchronized main reset reaches them
+     - the transfer completes. With A0 the first ``clk`` edge that samples ``rst_n`` low, a read
+       of a status register that the main reset clears returns the old value if its handshake is
+       at edge A0 + 4 or earlier, and the reset value from A0 + 5 on
    * - AXI reset during a transfer
-     - a transfer accepted before the ready flops clear completes into the register file but
-       gets no response; none is accepted after
+     - with B0 the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, the ready outputs,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from B0 until the slave leaves reset, and no
+       handshake on any channel completes at an edge after B0 while the pin is low. A transfer
+       accepted at or before B0 whose response has not completed by B0 gets no response. A
+       write accepted at or before B0 has reached its register, which the AXI reset then
+       clears
 
 Register map
 ------------

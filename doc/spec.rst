@@ -90,6 +90,11 @@ the same cycle.
 A step ``s`` is one input sample time of every band. Step 0 is block cycle 0 of block 0, the
 first block after the main reset. Step ``s = 4096*m + c`` is block cycle ``c`` of block ``m``.
 
+The outputs of step ``s`` are at a partition's ``out_data`` and ``out_valid`` pins 17 cycles
+after the cycle in which the step's sample is at that partition's input pins, and at
+``sum_data`` and ``sum_valid`` 20 cycles after it. The latency is the same at every
+``HB1_TAPS``.
+
 The configuration of the partitions (``cfg_*``) changes only in block cycle 0, and a value
 present at the pins in the cycle of step ``s`` applies to step ``s``. ``phase_corr`` applies to
 step ``s`` if ``phase_load`` was high at the pins in the cycle of step ``s`` or earlier.
@@ -531,7 +536,11 @@ registers the result at the south pins:
 
 ``sum_valid`` is the AND of the four ``out_valid`` bits of the step, and ``sum_data`` carries
 the sum whatever the valid bits are. Lane ``l`` of the output is ``sum_data[14*l + 13 : 14*l]``,
-sample 0 (the earliest) in the low bits. ``sum_valid`` is low while the main reset is active.
+sample 0 (the earliest) in the low bits.
+
+``sum_valid`` is low from ``clk`` edge A0 + 4 (A0 the first edge that samples ``rst_n`` low)
+until step 0 comes out. Band samples taken at edges up to A0 - 16 still come out with
+``sum_valid`` high, and later ones do not.
 
 Block timer
 ~~~~~~~~~~~
@@ -725,6 +734,14 @@ load the defaults (all zero) at every ``clk`` edge while the synchronized AXI re
 starting with the first ``clk`` edge after the synchronizer's output rises. This keeps the
 datapath's configuration known from power-up, at the cost of a change in mid-block.
 
+A block in which the defaults arrive can mix the two sets, in the partitions' configuration and
+in its update. The lower result of overlap ``k`` takes its target and is qualified with the
+values in force when it leaves the CORDIC (block cycle 541 + ``k``). The upper result is
+qualified, and the gains are applied, with the values in force in block cycles 797 to 800. An
+overlap can therefore be judged against the old limits on one side and the defaults on the
+other. From the next block on, every block again uses one set of values (the defaults until a
+commit loads).
+
 Clocks
 ------
 
@@ -746,10 +763,10 @@ Clocks
 
 ``brc_clock_div`` registers the input ``axi_phase`` on ``clk`` and feeds it to the enable of its
 clock gate. ``axi_clk`` rises at the ``clk`` edge after the edge that samples ``axi_phase``
-high. The chip drives ``axi_phase`` high in every other cycle, in phase with the divider that
-clocks its AXI master, so the rising edges of ``axi_clk`` coincide with the master's. No reset
-touches the divider, so neither reset can stop, speed up or re-phase ``axi_clk``. Paths between
-``clk`` and ``axi_clk`` are timed as one synchronous pair with no synchronizer.
+high. The chip drives ``axi_phase`` high in the ``clk`` cycle that starts at each rising edge
+of its AXI master's clock, so the rising edges of ``axi_clk`` coincide with the master's. No
+reset touches the divider, so neither reset can stop, speed up or re-phase ``axi_clk``. Paths
+between ``clk`` and ``axi_clk`` are timed as one synchronous pair with no synchronizer.
 
 In ``shift`` mode ``scan_en`` opens every clock gate, the divider's included, so every register
 shifts on ``clk`` and the ``shift`` constraints define ``clk`` alone.
@@ -768,12 +785,13 @@ must clear, and an edge during reset would only cost power.
 Resets
 ------
 
-Both reset pins are asserted and released through ``brc_reset_sync``: three flops in series on
-the domain's clock with no asynchronous clear. Both edges of the reset therefore take three
-clock edges to reach the logic, and no reset path is asynchronous inside the block. The
-synchronized resets are distributed as synchronous resets and registered again at every
-partition's ``rst_n`` pin. No register has an asynchronous reset, since ASAP7's scan flops have
-none.
+Each reset pin goes through ``brc_reset_sync``, three flops in series on the domain's clock with
+no asynchronous clear, and both edges of the reset take that path. The synchronizer's output
+follows the pin at the third edge that samples the new level. The synchronized resets are
+distributed as synchronous resets and registered again at every partition's ``rst_n`` pin. The
+AXI slave's ready and response flops also sample ``s_axi_aresetn`` itself, so that pin is timed
+against ``axi_clk`` like the other AXI inputs. No register has an asynchronous reset, since
+ASAP7's scan flops have none.
 
 .. list-table::
    :header-rows: 1
@@ -801,17 +819,24 @@ none.
 The main reset's length covers the three synchronizer flops, the spine and partition reset
 registers, and the flush of every datapath pipeline and filter delay line. During reset the
 input registers hold zero, so zeros flush the delay lines and no data register needs a reset of
-its own. Band samples are ignored and ``sum_valid`` stays low while the datapath is in reset.
+its own.
 
-During a main reset alone, AXI transfers complete as usual and every configuration register
-and shadow register keeps its value. A commit that is pending when the main reset starts stays
-pending and loads at the first load point after it.
+Let A0 be the first ``clk`` edge that samples ``rst_n`` low. The spine's logic resets at edge
+A0 + 4 and the partitions' at A0 + 5. During a main reset alone, AXI transfers complete as usual
+and every configuration register and shadow register keeps its value. A load point up to
+``clk`` edge A0 + 4 still loads. A commit still pending after that loads at the first load
+point after the release.
 
-The AXI reset clears the ready and response-valid flops at the first ``axi_clk`` edge that
-sees the synchronized reset, and the rest of the slave and the register file one edge later,
-so no handshake completes on an edge at which the logic behind it is in reset. A transfer that
-was accepted before that edge gets no response. During an AXI reset alone the datapath and the
-loop run on with the shadow registers' defaults.
+Let B0 be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low. The slave's ready flops
+(``AWREADY``, ``WREADY``, ``ARREADY``), ``BVALID``, ``RVALID``, ``BRESP``, ``RRESP`` and
+``RDATA`` clear at every edge that samples the pin low and stay clear until the synchronizer's
+output releases them. The register file resets one edge after the synchronizer's output, from
+B0 + 4. No handshake on any channel therefore completes at an edge after B0 while the pin is
+low. A transfer accepted at or before B0 whose response has not completed by B0 gets no
+response. A write whose address and data handshake was at or before B0 has reached the register
+file, which the reset then clears. After the edge R that first samples the pin high, the first
+handshake completes at edge R + 4 and none earlier. During an AXI reset alone the datapath and
+the loop run on with the shadow registers' defaults.
 
 Timing after the main reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -923,7 +948,10 @@ after freeze, made for the design review's case R2-1 and for the image check tha
 frozen design. The freeze is declared again at the commit of that change, 69fb7af. The bank
 clock gates (see Clock gating) are a second change after freeze, made for the top's power at the
 workload: the eight banks' clock pins took 24.2 mW, about 21.9 mW of it while disabled. The freeze is declared again at
-their commit, ba49e68. A later change is made as an ECO only where it is asked for as one.
+their commit, ba49e68. The AXI slave's reset at the pin (see Resets) is a third change after
+freeze, made for the AXI4 rule that a slave drives ``RVALID`` and ``BVALID`` low during reset.
+It touches the spine alone, and the freeze is declared again at its commit, 3668b33. A later
+change is made as an ECO only where it is asked for as one.
 
 The outline stays as it was fixed at freeze. The band plan revision adds a shift setting to
 ``brc_halfband`` and no unit. The synthesized partition went from 42,330 to 42,741 cells, most
