@@ -43,6 +43,62 @@ if {$stage eq "eco"} {
   if {$level eq "TOP"} { unset_dont_use $weak_buffers }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_$level) -skip_buffer_removal
 }
+
+# Worst slack of one endpoint in one scene
+proc endpoint_slack {pin kind scene} {
+  set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+  if {![llength $ends] || [lindex $ends 0] eq "NULL"} { return 1e9 }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# CLOCK GATE ENABLES
+# Setup repair leaves the enable pins of integrated clock gates alone. Top run 40 kept the shadow
+# registers' load enable at 7.3 ps of setup at SS through a round that repaired to 15 ps: one
+# NAND2x2 drove the enables of five gates spread over the spine (22.4 fF), and its 141 ps slew
+# raised each gate's setup time to 59.6 ps. A driver of an enable below the margin gets a strong
+# buffer beside it for all its loads, so that the driver sees one input and the enables a fast
+# edge. Only the top's rounds do this, since the partition's signed-off database stands.
+proc gate_enable_slack {pins} {
+  set worst 1e9
+  foreach pin $pins { set worst [expr {min($worst, [endpoint_slack $pin max slow])}] }
+  return $worst
+}
+
+proc mend_gate_enables {margin buffer} {
+  if {"slow" ni [sta::scenes]} { return 0 }
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max [expr {$margin - 0.05}]]
+  set names {}
+  foreach end $ends {
+    set pin [$end pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[get_property $pin lib_pin_name] eq "ENA" && [string match ICG* $cell]} { lappend names [get_full_name $pin] }
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inserted 0
+  foreach name $names {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [string match gate_enable* [get_full_name $net]]} continue
+    set before [gate_enable_slack $loads]
+    if {$before >= $margin} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
+    insert_buffer -buffer_cell $buffer -net [get_full_name $net] -load_pins $loads \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name gate_enable -net_name gate_enable_net
+    set buffer_instance [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    incr inserted
+    puts [format "gate enables: %s and %d more behind %s, worst %.1f ps before, %.1f ps on estimated wires" \
+      $name [expr {[llength $loads] - 1}] [get_full_name $buffer_instance] $before [gate_enable_slack $loads]]
+  }
+  puts "gate enables: [llength $names] below the margin, $inserted buffers inserted"
+  return $inserted
+}
+if {$stage eq "eco" && $level eq "TOP"} {
+  mend_gate_enables $::env(SETUP_MARGIN_ECO_$level) BUFx8_ASAP7_75t_L
+}
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
@@ -51,12 +107,6 @@ repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_
 # run 30 kept band[1] at 10.1 ps of hold at FF with 45 ps of setup slack at SS. Each such endpoint
 # gets a buffer ahead of its pin, one at a time, while its setup slack at the slow corner stays
 # above the margin. A session without the slow corner cannot see that slack and leaves them.
-proc endpoint_slack {pin kind scene} {
-  set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
-  if {![llength $ends] || [lindex $ends 0] eq "NULL"} { return 1e9 }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
-
 proc mend_hold {hold_margin setup_margin buffer} {
   set scenes [sta::scenes]
   if {"slow" ni $scenes || "fast" ni $scenes} {
