@@ -32,18 +32,6 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
-global_route -start_incremental
-if {$stage eq "eco"} {
-  # The repair sizes its new wires by wire load models. At the top a BUFx2 repeater that it put
-  # before a partition pin reached 43.5 ps against the pin's 34.7 ps ramp limit once routed (top
-  # run 19), so its repeaters there start at BUFx4.
-  set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
-  if {$level eq "TOP"} { set_dont_use $weak_buffers }
-  repair_design -slew_margin $::env(SLEW_MARGIN_ECO_$level)
-  if {$level eq "TOP"} { unset_dont_use $weak_buffers }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_$level) -skip_buffer_removal
-}
-
 # Worst slack of one endpoint in one scene
 proc endpoint_slack {pin kind scene} {
   set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
@@ -52,12 +40,13 @@ proc endpoint_slack {pin kind scene} {
 }
 
 # CLOCK GATE ENABLES
-# Setup repair leaves the enable pins of integrated clock gates alone. Top run 40 kept the shadow
-# registers' load enable at 7.3 ps of setup at SS through a round that repaired to 15 ps: one
-# NAND2x2 drove the enables of five gates spread over the spine (22.4 fF), and its 141 ps slew
-# raised each gate's setup time to 59.6 ps. A driver of an enable below the margin gets a strong
-# buffer beside it for all its loads, so that the driver sees one input and the enables a fast
-# edge. Only the top's rounds do this, since the partition's signed-off database stands.
+# Setup repair times the nets of the cells that it resizes by wire load models. In top run 40 it
+# took the shadow registers' load enable from 6.6 to over 15 ps that way, and routing gave 7.3 ps:
+# one NAND2x2 drives the enables of five gates spread over the spine (22.4 fF), and its 141 ps
+# slew raises each gate's setup time to 59.6 ps. So, ahead of repair and on the extracted wires,
+# a driver of an enable below the margin gets a strong buffer beside it for all its loads, which
+# leaves the driver one input and gives the enables a fast edge. Only the top's rounds do this,
+# since the partition's signed-off database stands.
 proc gate_enable_slack {pins} {
   set worst 1e9
   foreach pin $pins { set worst [expr {min($worst, [endpoint_slack $pin max slow])}] }
@@ -96,9 +85,22 @@ proc mend_gate_enables {margin buffer} {
   puts "gate enables: [llength $names] below the margin, $inserted buffers inserted"
   return $inserted
 }
+
+global_route -start_incremental
 if {$stage eq "eco" && $level eq "TOP"} {
   mend_gate_enables $::env(SETUP_MARGIN_ECO_$level) BUFx8_ASAP7_75t_L
 }
+if {$stage eq "eco"} {
+  # The repair sizes its new wires by wire load models. At the top a BUFx2 repeater that it put
+  # before a partition pin reached 43.5 ps against the pin's 34.7 ps ramp limit once routed (top
+  # run 19), so its repeaters there start at BUFx4.
+  set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+  if {$level eq "TOP"} { set_dont_use $weak_buffers }
+  repair_design -slew_margin $::env(SLEW_MARGIN_ECO_$level)
+  if {$level eq "TOP"} { unset_dont_use $weak_buffers }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_$level) -skip_buffer_removal
+}
+
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
