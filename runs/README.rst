@@ -848,6 +848,33 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,732
      - release_1_2
+   * - brc_top 40
+     - ECO, four rounds, final (stopped below the setup floor)
+     - +7.3
+     - 0.0
+     - +17.3 (SS)
+     - 0
+     - 0 (router)
+     - 56,764
+     - release_1_3
+   * - brc_band 35
+     - ECO, sign-off
+     - +8.1
+     - 0.0
+     - +11.6
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_3
+   * - brc_top 44
+     - ECO, four rounds, sign-off of layout and timing
+     - +14.5
+     - 0.0
+     - +13.3
+     - 0
+     - 0 (sign-off)
+     - 56,764
+     - release_1_3
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -923,3 +950,19 @@ signoff`` at 2401a76, with the partition ECO round's hold mend; the top's setup 
 run 38 at 8.5 ps. Partition run 33 and top run 39 are those of ``make signoff``
 at c0411a9, release 1.2: partition run 33 repeats partition run 32, and every step passed
 (release_1_2).
+
+Release 1.3 (release_1_3, axi_reset_pin): partition run 34 and top run 40 were built in the
+working copy at b6c3e51, with the AXI slave's reset at the pin. Partition run 34 repeats partition
+run 33, and top run 40 stopped at its setup floor with 7.3 ps at SS on a clock gate enable.
+Partition run 35 and top run 41 were built by ``make signoff`` at b6c3e51; partition run 35 passed
+sign-off with run 33's figures, and top run 41 was stopped in its third ECO round, since it repeats
+top run 40. Top run 42 is top run 40's final database with the ECO rounds of bc0d7c3, stopped in
+its third round, where the enable's buffer came after setup repair and found nothing. Partition
+run 36 and top run 43 are ``make signoff`` at bc0d7c3 in the same checkout, which redid the
+partition's ECO round and views (sign-off passed with the same figures) and was stopped in the
+top's first ECO round. Top run 44 is top run 42's first two rounds with the last two rounds of
+de4072f; its sign-off run judged everything but the views, the partition's own run and the record.
+Partition run 37 and top run 45 are ``make signoff`` at de4072f in the same checkout. Partition
+run 37 redid the ECO round and views and passed sign-off with run 33's figures, and the build was
+stopped at the end of the session during the top's ECO rounds, so top run 45 has no row.
+

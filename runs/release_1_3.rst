@@ -1,0 +1,99 @@
+Release 1.3: AXI reset at the pin
+=================================
+
+Release 1.3 clears the AXI slave's ready and response flops at the first ``axi_clk`` edge that
+samples ``s_axi_aresetn`` low, as the AXI4 reset rule asks (record axi_reset_pin). The change is
+in the spine alone, so the partition is rebuilt unchanged, and the top is built again at the
+released outline, pins, pin orders, M7 reservation and port budgets.
+
+The setup floor and the clock gate enables
+------------------------------------------
+
+Top run 40, the working copy's first build with the change, stopped at its setup floor::
+
+   final slow: setup WNS 7.3 TNS 0.0, hold WNS 17.3 TNS 0.0
+   Error: final.tcl, 50 final: setup WNS 7.3 ps at the slow corner is below the floor of 10 ps
+
+The path is the shadow registers' load enable into a band's clock gate. One ``NAND2x2`` drives the
+enables of five gates spread over the spine, so the gate sees a slow edge and a long setup time::
+
+     1    3.5   48.6   72.7  938.3 v _32176_/Y (OR3x1_ASAP7_75t_R)
+     5   22.4  141.0   64.8 1003.1 ^ _32177_/Y (NAND2x2_ASAP7_75t_SL)
+               148.5   18.1 1021.3 ^ u_spine/u_shadow/g_band_gate[0].u_gate/u_icg/ENA (ICGx2_ASAP7_75t_L)
+                      -59.6 1028.6   library setup time
+                               7.3   slack (MET)
+
+The enable was at 6.6 ps when the last slow ECO round began, and that round's setup repair
+reported 15.07 ps after resizing three cells. Repair times the nets of the cells that it resizes
+by wire load models, which left out the enable net's 22.4 fF, and routing gave 7.3 ps again. A
+first change (bc0d7c3) buffered enables below the margin after repair, and in top run 42 it found
+none, because repair's estimate already stood above the margin. Since de4072f each slow round at
+the top puts a ``BUFx8`` beside the driver of such an enable before repair, while the session
+still has the extracted wires. Top run 44, top run 42's first two rounds with the last two of
+de4072f, timed the round's routed result at SS with its own extraction::
+
+     1    1.1   37.5   15.9  774.8 ^ _32177_/Y (NAND2x2_ASAP7_75t_SL)
+     5   23.1   40.6   38.4  813.2 ^ gate_enable11699/Y (BUFx8_ASAP7_75t_SL)
+                51.1   11.3  824.5 ^ u_spine/u_shadow/g_band_gate[0].u_gate/u_icg/ENA (ICGx2_ASAP7_75t_L)
+                             210.0   slack (MET)
+
+Its finished top came to 14.5 ps at SS, and sign-off on it gave setup +14.5 ps and hold +13.3 ps.
+The partition's rounds are unchanged.
+
+Sign-off of top run 44
+----------------------
+
+``signoff run`` on top run 44 with partition run 34's views, without ``--record``, passed every
+check but three: ``rebuilt`` and ``levels`` need the hand-off views and the partition's own run,
+which this run did not have, and ``record`` compares with release 1.2's figures. The spine now
+synthesizes to 19,522 cells (19,966 in release 1.2) and the reset exceptions cover four endpoints
+(eight). Its power figure holds the spine alone, since the partitions' power comes from their own
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 39 (release 1.2)
+     - Top run 44
+   * - setup at SS (ps)
+     - +12.2
+     - +14.5
+   * - hold at FF, func and shift (ps)
+     - +9.3
+     - +13.3
+   * - ``clk`` and ``axi_clk`` port skew at SS (ps)
+     - 22.6 and 64.0
+     - 18.4 and 35.7
+   * - clock-pin slew at TT (ps)
+     - 31.3
+     - 41.6
+   * - IR drop (VSS)
+     - 0.89%
+     - 0.58%
+
+The worst setup path is again a landing register of the band sum into its pair adder
+(``land_data_b0[65]`` to ``pair_low[82]``), and the worst hold path at FF a CORDIC register's
+output into the scan input of a register two stages on. The worst clock-pin slew at TT is at a CORDIC register
+(41.6 ps against 60 ps).
+
+Builds of the release
+---------------------
+
+``make signoff`` was run three times in one checkout, at b6c3e51, bc0d7c3 and de4072f. Each
+partition build (runs 35, 36 and 37) repeated partition run 33 and passed sign-off. Top run 41
+(b6c3e51) was stopped in its third ECO round, since it repeats top run 40, and top run 43
+(bc0d7c3) in its first, once top run 42 had shown that change to act too late. Top run 45
+(de4072f) put the enable's buffer in its first round, from 8.1 ps before the round, and was
+stopped at the end of the session during its ECO rounds. Release 1.3 therefore has no build of
+its own yet.
+
+Not run or not checked
+----------------------
+
+* ``make signoff`` of de4072f to its end: the top's finished layout, its sign-off with the
+  views and the partition's run, ``signoff run --release``, ``make views``, flat timing, scan
+  shift, the SLVT share and the record.
+* Top run 44's first two ECO rounds came from bc0d7c3, whose enable buffer acted after repair
+  and inserted nothing there, so top run 44 is not exactly the layout that de4072f builds.
+* The integration notes' and port budgets' measured figures were not measured again.
