@@ -964,5 +964,5 @@ top's first ECO round. Top run 44 is top run 42's first two rounds with the last
 de4072f; its sign-off run judged everything but the views, the partition's own run and the record.
 Partition run 37 and top run 45 are ``make signoff`` at de4072f in the same checkout. Partition
 run 37 redid the ECO round and views and passed sign-off with run 33's figures, and the build was
-stopped at the end of the session during the top's ECO rounds, so top run 45 has no row.
+stopped unfinished during the top's ECO rounds, so top run 45 has no row.
 

@@ -85,7 +85,7 @@ partition build (runs 35, 36 and 37) repeated partition run 33 and passed sign-o
 (b6c3e51) was stopped in its third ECO round, since it repeats top run 40, and top run 43
 (bc0d7c3) in its first, once top run 42 had shown that change to act too late. Top run 45
 (de4072f) put the enable's buffer in its first round, from 8.1 ps before the round, and was
-stopped at the end of the session during its ECO rounds. Release 1.3 therefore has no build of
+stopped unfinished during its ECO rounds. Release 1.3 therefore has no build of
 its own yet.
 
 Not run or not checked
