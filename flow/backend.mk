@@ -36,6 +36,9 @@ export PARTITION_CLOCK_BUFFER_DELAY := 15
 # The top's share of each spine-side partition input (ps after the spine registers' mean clock),
 # as the partition's SDC sets it; flow/partition_share.tcl bounds the top's repair by it.
 export PARTITION_INPUT_SHARE := 639.9
+# The top's share of each band input (ps after the partition's mean register clock), as the port
+# budgets give it.
+export BAND_INPUT_SHARE := 550.0
 
 # ROUTING
 export ROUTE_ADJUSTMENT_BAND := M2 0.45 M3 0.3 M4 0.15 M5 0.15

@@ -82,6 +82,7 @@ report_clock_latency -digits 1
 if {$design eq "brc_top"} {
   source flow/partition_share.tcl
   bound_partition_inputs $::env(PARTITION_INPUT_SHARE)
+  bound_band_input_setup $::env(BAND_VIEWS) $::env(BAND_INPUT_SHARE)
   bound_band_input_hold $::env(BAND_VIEWS)
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100

@@ -19,7 +19,10 @@ foreach corner [sta::scenes] {
 }
 if {$design eq "brc_top"} {
   source flow/partition_share.tcl
-  if {"slow" in [sta::scenes]} { bound_partition_inputs $::env(PARTITION_INPUT_SHARE) }
+  if {"slow" in [sta::scenes]} {
+    bound_partition_inputs $::env(PARTITION_INPUT_SHARE)
+    bound_band_input_setup $::env(BAND_VIEWS) $::env(BAND_INPUT_SHARE)
+  }
   bound_band_input_hold $::env(BAND_VIEWS)
 }
 # A round may carry a label of its own, so that its reports do not overwrite an earlier round's.
@@ -101,8 +104,13 @@ if {$stage eq "eco"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO_$level) -skip_buffer_removal
 }
 
+# The top's fast rounds keep hold repair off the nets into the partitions. The hold session after
+# the tree leaves them free, since the routing session's setup repair at SS comes after it.
+set kept {}
+if {$stage eq "eco_hold" && $level eq "TOP"} { set kept [keep_partition_input_nets] }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {[llength $kept]} { unset_dont_touch $kept }
 
 # HOLD LEFTOVERS
 # Hold repair can leave an endpoint below its margin (RSZ-0064) where setup has room: partition

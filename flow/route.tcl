@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 if {$level eq "TOP"} {
   source flow/partition_share.tcl
   bound_partition_inputs $::env(PARTITION_INPUT_SHARE)
+  bound_band_input_setup $::env(BAND_VIEWS) $::env(BAND_INPUT_SHARE)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ROUTE_SETUP_PASSES)
   global_route -start_incremental
   detailed_placement
