@@ -64,6 +64,17 @@ pins is 550 ps, which leaves it 311.9 ps after uncertainty. In top run 15 the so
 wires came to 23.7 to 25.4 fF each, and the top's worst share of this crossing was 517.6 ps
 (``in_i`` of ``u_band1``, SS, flat timing).
 
+The partition's view lets a band input arrive well after the top's share, since the partition's
+own path from the pin needs less than its 311.9 ps. In top run 44 a hold buffer between a south
+band input's port buffer and its M7 wire took ``in_i`` of ``u_band3`` to 684.7 ps at SS, with
+23.0 ps of slack against the view, and only flat timing saw it. Every top session that repairs
+setup at the slow corner therefore gives each band input pin a maximum delay, so that its data
+must reach the pin within 550 ps of the partition's clock pin arrival plus the insertion delay
+of the partition's timing view. The spine-side inputs are bounded in the same way by their
+639.9 ps. The ECO rounds that repair hold at the fast corner alone cannot see setup at SS, so
+they keep hold repair off the nets that lead into the partition pins, back to the driving
+register or the port net, except where a net also feeds a scan input. A band input's hold delay then goes in ahead of its port buffer.
+
 Drivers, ramps and loads
 ------------------------
 

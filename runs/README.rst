@@ -875,6 +875,24 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (sign-off)
      - 56,764
      - release_1_3
+   * - brc_top 45
+     - ECO, four rounds, sign-off (flat timing failed)
+     - +11.3
+     - 0.0
+     - +12.8
+     - 0
+     - 0 (sign-off)
+     - 56,765
+     - release_1_3
+   * - brc_top 46
+     - ECO, rounds two to four again, final, flat timing
+     - +14.9
+     - 0.0
+     - +16.2 (SS)
+     - 0
+     - 0 (router)
+     - 56,764
+     - release_1_3
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -963,6 +981,9 @@ partition's ECO round and views (sign-off passed with the same figures) and was 
 top's first ECO round. Top run 44 is top run 42's first two rounds with the last two rounds of
 de4072f; its sign-off run judged everything but the views, the partition's own run and the record.
 Partition run 37 and top run 45 are ``make signoff`` at de4072f in the same checkout. Partition
-run 37 redid the ECO round and views and passed sign-off with run 33's figures, and the build was
-stopped unfinished during the top's ECO rounds, so top run 45 has no row.
+run 37 redid the ECO round and views and passed sign-off with run 33's figures. The build was
+stopped during the top's ECO rounds and resumed in the same checkout. Top run 45 then passed
+sign-off, and flat timing failed the band inputs of the south row and the reset into the north
+row at SS. Top run 46 is top run 45's first ECO round with the last three rounds of 5ea0415,
+built in the working copy on partition run 37, and flat timing passed on it.
 

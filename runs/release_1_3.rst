@@ -77,6 +77,82 @@ The worst setup path is again a landing register of the band sum into its pair a
 output into the scan input of a register two stages on. The worst clock-pin slew at TT is at a CORDIC register
 (41.6 ps against 60 ps).
 
+Flat timing and the top's shares
+--------------------------------
+
+``make signoff`` of de4072f, resumed in its checkout, finished top run 45. Its final stage met
+the floor and sign-off gave SIGNOFF PASS, with setup +11.3 ps at SS and hold +12.8 ps at FF, but
+flat timing failed at both corners::
+
+   band input         in_q           u_band1 R0      -45.7     686.7/550.0     231.0/311.9   ...   262.8/250.0  FAIL setup, top share, ramp
+   band input         in_i           u_band3 MY      -35.7     685.8/550.0     230.0/311.9   ...   237.9/250.0  FAIL setup, top share
+   spine to partition rst_n          u_band0 R0       66.0     655.0/639.9     140.9/222.0   ...    23.8/40.0  FAIL top share
+   flat_timing: corner slow, 76 bus and copy rows, 8 failures
+   band input         in_i           u_band3 MY      183.0     558.9/550.0     119.9/311.9   ...   193.8/250.0  FAIL top share
+   flat_timing: corner fast, 76 bus and copy rows, 1 failures
+
+Flat timing of top run 44 failed the same way (-37.7 ps at SS). Before its ECO rounds, top run
+45 passed flat timing with the south row's band inputs at 510.8 ps at most. In top run 44 the
+second ECO round, which repairs hold at the fast corner alone, had put a ``BUFx2_R`` between a
+south band input's port buffer and its M7 wire, where it drives 23 fF (SS)::
+
+     1    0.7   11.5    1.3  776.2 ^ band3_i[9] (in)
+     1    0.6   10.8   24.9  801.1 ^ hold11382/Y (BUFx2_ASAP7_75t_R)
+     1   20.7  139.3   58.2  859.3 ^ input5620/Y (BUFx2_ASAP7_75t_L)
+     1   23.1  191.1  153.7 1012.9 ^ hold11383/Y (BUFx2_ASAP7_75t_R)
+               207.8   31.3 1044.2 ^ u_band3/in_i[9] (brc_band)
+                              23.0   slack (MET)
+
+That session cannot see setup at SS, and the slow rounds time the pin against the partition's
+view, which gave the path 23.0 ps of slack where flat timing gave -34.8 ps. Its fourth round put
+a ``BUFx2_R`` behind the spine's reset register, ahead of the reset tree into the partitions
+(35.9 ps at SS), which took ``rst_n`` of ``u_band0`` and ``u_band2`` over the top's share.
+
+Since 5ea0415 every slow top session bounds each band input pin by the top's share of 550 ps
+after the partition's clock pin arrival plus the view's insertion delay, as the spine-side
+inputs were bounded by 639.9 ps. On top run 44's final database the bound reads -137.2 ps at
+``u_band3``, where flat timing reads -134.7 ps. The fast ECO rounds mark the nets into the
+partition inputs dont_touch for their hold repair, back to the driving register or the port
+net, so a band input's hold delay goes in ahead of its port buffer. A net that also feeds a scan
+input stays free: with it kept, the repair left a register file lane's scan input at -2.5 ps.
+
+Top run 46 is top run 45's first ECO round with the last three rounds of 5ea0415, built in the
+working copy on partition run 37. The second round met every hold endpoint with 74 buffers (53
+before), the third started at 12.1 ps, on the north row's band input bound, and took setup to
+15.0 ps by 13 threshold swaps, and the fourth added 8 hold buffers. Flat timing on partition
+run 37 and top run 46:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 45
+     - Top run 46
+   * - final setup at SS (ps)
+     - 11.3
+     - 14.9
+   * - band inputs, worst setup slack at SS (ps)
+     - -45.7
+     - +126.6
+   * - band inputs, top's share at SS, of 550 ps (ps)
+     - 689.6
+     - 532.7
+   * - ``rst_n``, top's share at SS, of 639.9 ps (ps)
+     - 655.0
+     - 631.4
+   * - band inputs, top's share at FF, of 550 ps (ps)
+     - 558.9
+     - 462.2
+   * - band inputs, top's hold share at FF (ps)
+     - 12.4
+     - 12.5
+   * - band inputs, ramp at SS, of 250 ps (ps)
+     - 262.8
+     - 198.8
+   * - flat timing
+     - FAIL at SS (8) and FF (1)
+     - PASS at both corners
+
 Builds of the release
 ---------------------
 
