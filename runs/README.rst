@@ -893,6 +893,24 @@ the placed database, the partition's with its banks and the top's with its four 
      - 0 (router)
      - 56,764
      - release_1_3
+   * - brc_band 38
+     - ECO, sign-off (release 1.3)
+     - +8.1
+     - 0.0
+     - +11.6
+     - 0
+     - 0 (sign-off)
+     - 5,928
+     - release_1_3
+   * - brc_top 47
+     - ECO, four rounds, sign-off (release 1.3)
+     - +14.9
+     - 0.0
+     - +13.2
+     - 0
+     - 0 (sign-off)
+     - 56,764
+     - release_1_3
 
 Partition run 3 differs from run 2 only by a tie cell for each load. Runs 4 to 9 map to LVT and
 RVT only (band_synth_slvt) and follow RTL updates of the halfband, rotator and correlator: run 4
@@ -985,5 +1003,7 @@ run 37 redid the ECO round and views and passed sign-off with run 33's figures. 
 stopped during the top's ECO rounds and resumed in the same checkout. Top run 45 then passed
 sign-off, and flat timing failed the band inputs of the south row and the reset into the north
 row at SS. Top run 46 is top run 45's first ECO round with the last three rounds of 5ea0415,
-built in the working copy on partition run 37, and flat timing passed on it.
+built in the working copy on partition run 37, and flat timing passed on it. Partition run 38 and top
+run 47 are those of ``make signoff`` from a clean checkout of 5ea0415, release 1.3: partition run
+38 repeats partition run 33, and every step passed (release_1_3).
 

@@ -160,16 +160,83 @@ Builds of the release
 partition build (runs 35, 36 and 37) repeated partition run 33 and passed sign-off. Top run 41
 (b6c3e51) was stopped in its third ECO round, since it repeats top run 40, and top run 43
 (bc0d7c3) in its first, once top run 42 had shown that change to act too late. Top run 45
-(de4072f) put the enable's buffer in its first round, from 8.1 ps before the round, and was
-stopped unfinished during its ECO rounds. Release 1.3 therefore has no build of
-its own yet.
+(de4072f) put the enable's buffer in its first round, from 8.1 ps before the round. It was
+stopped during its ECO rounds, resumed in the same checkout, and failed flat timing as above.
+
+Build at 5ea0415: release 1.3
+-----------------------------
+
+``make signoff`` from a clean checkout of 5ea0415 took 3 h 22 min, beside other jobs on the machine, and
+printed::
+
+   PASS band-eco PASS signoff-brc_band PASS top-eco PASS views PASS signoff-brc_top PASS vt-share
+   PASS scan-shift PASS flat-timing PASS check-floorplan PASS xcheck PASS check-images
+
+Partition run 38 repeats partition run 33 and gives the same sign-off figures (setup +8.1 ps at
+SS, hold +11.6 ps at FF, 32.65 mW). ``signoff run --release`` on it passed 29 items.
+
+Top run 47's database before its ECO rounds is top run 45's, with the same netlist. Its first
+round inserted the enable's buffer and 136 slew buffers and repaired setup to 15.0 ps, the
+second put 74 hold buffers in with the nets into the partitions kept, the third repaired setup
+to 15.1 ps with one swap, and the fourth added 8 hold buffers. The finished top met its floor::
+
+   final slow: setup WNS 14.9 TNS 0.0, hold WNS 16.2 TNS 0.0
+   final: setup WNS 14.9 ps at the slow corner, floor 10 ps
+
+Sign-off gives SIGNOFF PASS with setup +14.9 ps at SS (a landing register of the band sum into
+its pair adder), hold +13.3 ps at FF in ``func`` and +13.2 ps in ``shift``, ``clk`` port skew
+18.4 ps and ``axi_clk`` 35.6 ps at SS, clock-pin slew 41.5 ps at TT, IR drop 0.89% (VSS) and
+138.52 mW at the workload. The testbench's ``axi_reset_sweep`` passes on the final netlist
+(sign-off ``gatesim``, four seeds). ``signoff run --release`` on it passed 31 items.
+
+Flat timing passed at both corners: worst setup slack 89.6 ps at SS, worst hold slack 26.5 ps at
+FF, and the least share slack 8.5 ps, the top's share of the reset into ``u_band0`` at SS
+(631.4 ps of 639.9 ps). The band inputs take at most 532.3 ps of their 550 ps at SS, and their
+top's hold share at FF is 12.5 ps at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 39 (release 1.2)
+     - Top run 47 (release 1.3)
+   * - setup at SS (ps)
+     - +12.2
+     - +14.9
+   * - hold at FF, func and shift (ps)
+     - +9.3 and +9.3
+     - +13.3 and +13.2
+   * - ``clk`` and ``axi_clk`` port skew at SS (ps)
+     - 22.6 and 64.0
+     - 18.4 and 35.6
+   * - clock-pin slew at TT (ps)
+     - 31.3
+     - 41.5
+   * - IR drop (VSS)
+     - 0.89%
+     - 0.89%
+   * - power at the workload (mW)
+     - 138.46
+     - 138.52
+   * - cells placed over both levels
+     - 138,717
+     - 138,316
+   * - spine cells, synthesized
+     - 19,966
+     - 19,522
+   * - reset exceptions, endpoints
+     - 8
+     - 4
+
+Release 1.3 is commit 5ea0415, built here. The clock-pin slew at TT rose from 31.3 to 41.5 ps
+(at a CORDIC register) against the limit of 54 ps.
 
 Not run or not checked
 ----------------------
 
-* ``make signoff`` of de4072f to its end: the top's finished layout, its sign-off with the
-  views and the partition's run, ``signoff run --release``, ``make views``, flat timing, scan
-  shift, the SLVT share and the record.
 * Top run 44's first two ECO rounds came from bc0d7c3, whose enable buffer acted after repair
   and inserted nothing there, so top run 44 is not exactly the layout that de4072f builds.
-* The integration notes' and port budgets' measured figures were not measured again.
+* Top run 46 was built on top run 45's first round, whose band input bound it lacks; top run 47
+  repeats its later rounds from a first round with the bound.
+* The fast rounds' keep-outs were checked on the two builds above only; no build was made with
+  the bound on the band inputs alone or with the keep-outs alone.

@@ -19,16 +19,16 @@ brc_top,bench_cycles,26013
 brc_top,bench_loop_latency_cycles,553
 brc_top,bench_samples_per_cycle,8
 brc_top,bench_updates_per_block,1
-brc_top,cell_area_um2,3795.95
+brc_top,cell_area_um2,3827.95
 brc_top,core_area_um2,60636.5
 brc_top,die_area_um2,61770.9
-brc_top,excepted_endpoints,8
+brc_top,excepted_endpoints,4
 brc_top,exceptions,6
-brc_top,hold_slack_ns,0.009254
+brc_top,hold_slack_ns,0.012557
 brc_top,max_delays_ns,0.8889
 brc_top,period_ns,0.8889
-brc_top,power_mw,138.461
-brc_top,setup_slack_ns,0.012197
-brc_top,synth_cells,19966
+brc_top,power_mw,138.516
+brc_top,setup_slack_ns,0.014922
+brc_top,synth_cells,19522
 brc_top,timed_endpoints,17210
-brc_top,wire_length_um,236400
+brc_top,wire_length_um,232244
