@@ -179,10 +179,10 @@ the partition's clock pin arrival plus the insertion delay of the partition's ti
 hold repair adds the delay that each pin needs. The main sessions bound the pins at the slow
 corner (after the clock tree, after routing, and in the first and third ECO rounds), and the
 fast sessions at the fast corner (the hold repair after the clock tree, and the second and
-fourth ECO rounds). In top run 39 every one of these sessions bounded all 100 band input pins,
+fourth ECO rounds). In top run 47 every one of these sessions bounded all 100 band input pins,
 with the view's insertion delay at 196.6 ps (SS) and 122.8 ps (FF).
 
-Flat timing of top run 39 gives the top's shares of the band inputs below. The north row is
+Flat timing of top run 47 gives the top's shares of the band inputs below. The north row is
 ``u_band0`` and ``u_band2``, and the south row ``u_band1`` and ``u_band3``.
 
 .. list-table::
@@ -193,16 +193,16 @@ Flat timing of top run 39 gives the top's shares of the band inputs below. The n
      - Top's hold share, SS (ps)
      - Top's setup share used at SS, of 550 (ps)
    * - north
-     - 7.6 to 18.1
-     - 30.0 to 49.4
-     - at most 532.8
+     - 23.4 to 25.3
+     - 50.9 to 55.7
+     - at most 532.3
    * - south
-     - 14.4 to 16.7
-     - 31.0 to 33.8
-     - at most 527.8
+     - 12.5 to 22.6
+     - 34.8 to 63.8
+     - at most 526.0
 
-The least hold share, 7.6 ps at FF, is on ``in_q`` of ``u_band0``, and the most setup share on
-``in_i`` of ``u_band0``.
+The least hold share, 12.5 ps at FF, is on ``in_q`` of ``u_band3``, and the most setup share on
+``in_i`` of ``u_band2``.
 
 Orientation
 -----------
@@ -427,7 +427,7 @@ path there.
 Flat timing of the final build
 ------------------------------
 
-``make flat-timing`` on the final databases of top run 39 and of partition run 33, on which it
+``make flat-timing`` on the final databases of top run 47 and of partition run 38, on which it
 was built, with extracted parasitics and propagated clocks. Worst of each group over both
 orientations and all four copies, as slack against each share:
 
@@ -445,57 +445,57 @@ orientations and all four copies, as slack against each share:
      - Ramp against its budget, slack (ps)
    * - band inputs
      - SS
-     - 120.5
-     - 17.2
-     - 95.9
-     - 96.8
-     - 30.0
+     - 126.6
+     - 17.7
+     - 92.7
+     - 115.8
+     - 34.8
      - 64.2
-     - 67.2
+     - 51.2
    * - spine to partition
      - SS
-     - 100.7
-     - 19.8
-     - 49.0
-     - 139.7
-     - 71.0
-     - 65.8
-     - 14.7
+     - 89.6
+     - 8.5
+     - 50.3
+     - 134.4
+     - 57.7
+     - 66.0
+     - 13.0
    * - partition to spine
      - SS
-     - 600.7
-     - 563.6
-     - 24.7
-     - 32.6
-     - 32.6
-     - 65.3
+     - 588.0
+     - 551.6
+     - 23.7
+     - 52.9
+     - 52.9
+     - 64.6
      - -
    * - band inputs
      - FF
-     - 288.5
-     - 84.9
-     - 202.2
-     - 25.2
-     - 7.6
-     - 16.2
-     - 134.6
+     - 295.5
+     - 88.1
+     - 199.1
+     - 40.0
+     - 12.5
+     - 16.3
+     - 122.2
    * - spine to partition
      - FF
-     - 437.8
-     - 288.7
-     - 137.0
-     - 54.6
-     - 31.4
-     - 21.9
-     - 26.6
+     - 443.8
+     - 294.6
+     - 136.4
+     - 47.6
+     - 21.7
+     - 22.1
+     - 23.9
    * - partition to spine
      - FF
-     - 712.3
-     - 589.6
+     - 705.9
+     - 582.0
      - 119.8
-     - 18.3
-     - 18.3
-     - 30.5
+     - 26.5
+     - 26.5
+     - 30.0
      - -
 
 Top run 15, before the drivers and loads of the budget above were stated and before the top

@@ -9,14 +9,15 @@ over AXI4-Lite on its west edge. What the block does at its ports is in the Gaya
 interface, and the arithmetic and timing behind it in the Gayageum-BRC specification. These
 notes give what the chip needs to place, clock, constrain, supply and test it.
 
-Unless a figure names another run, the figures below come from partition run 33 and top run 39
-of release 1.2, which ``make signoff`` built from a clean checkout of commit c0411a9, and from
-their sign-off runs. ``brc_band`` gives SIGNOFF PASS on partition run 33 (setup +8.1 ps at SS,
-hold +11.6 ps at FF) and ``brc_top`` on top run 39 (setup +12.2 ps at SS, hold +9.3 ps at FF).
-The own checks of the ``make signoff`` that built top run 39 (SLVT share, scan shift, flat
-timing, floorplan, four-state simulation and images) passed as well. Release 1.2 keeps release
-1.1's outline, pins, pin orders, M7 reservation and port budgets. A few figures come from earlier
-builds (top run 15, and partition run 29 and top run 36 of release 1.1) and name their run.
+Unless a figure names another run, the figures below come from partition run 38 and top run 47
+of release 1.3, which ``make signoff`` built from a clean checkout of commit 5ea0415, and from
+their sign-off runs. ``brc_band`` gives SIGNOFF PASS on partition run 38 (setup +8.1 ps at SS,
+hold +11.6 ps at FF) and ``brc_top`` on top run 47 (setup +14.9 ps at SS, hold +13.2 ps at FF).
+The own checks of the ``make signoff`` that built top run 47 (SLVT share, scan shift, flat
+timing, floorplan, four-state simulation and images) passed as well. Release 1.3 changes the AXI
+reset in the spine and keeps release 1.2's outline, pins, pin orders, M7 reservation and port
+budgets. A few figures come from earlier builds (top run 15, and partition run 29 and top run 36
+of release 1.1) and name their run.
 
 Band plan
 ---------
@@ -159,7 +160,7 @@ the rate of ``clk`` and is synchronous to it, so the chip must supply the phase:
   budget. The reasoning is in the Partition port budgets document, section AXI4-Lite timing at
   the block boundary.
 
-Sign-off of top run 39 measured the mean clock arrival at the spine's registers, counted from
+Sign-off of top run 47 measured the mean clock arrival at the spine's registers, counted from
 the ``clk`` pin:
 
 .. list-table::
@@ -170,17 +171,17 @@ the ``clk`` pin:
      - TT (ps)
      - FF (ps)
    * - ``clk``, ``func``
-     - 364.6
-     - 272.2
-     - 219.5
+     - 364.9
+     - 274.8
+     - 223.7
    * - ``axi_clk``, ``func``
-     - 383.6
-     - 288.2
-     - 234.4
+     - 336.7
+     - 255.7
+     - 210.1
    * - ``clk``, ``shift``
-     - 367.6
-     - 274.7
-     - 221.9
+     - 360.4
+     - 271.8
+     - 221.6
 
 Port timing
 -----------
@@ -301,7 +302,7 @@ chain passes from the spine's clock tree into the partition's.
   below.
 
 ``scripts/scan_shift.py`` shifted a pattern through every chain of the final netlists of
-partition run 33 and top run 39 (1,673 shift cycles), and every chain returned it:
+partition run 38 and top run 47 (1,668 shift cycles), and every chain returned it:
 
 .. list-table::
    :header-rows: 1
@@ -312,27 +313,27 @@ partition run 33 and top run 39 (1,673 shift cycles), and every chain returned i
      - Length
      - Polarity
    * - 0, 1, 2, 3
-     - 187, 187, 187, 188
+     - 179, 180, 180, 180
      - 1057, 1058, 1057, 1058
-     - 1244, 1245, 1244, 1246
-     - true, inverting, true, true
+     - 1236, 1238, 1237, 1238
+     - true, true, inverting, true
    * - 4, 5, 6, 7
-     - 284, 284, 284, 285
+     - 287, 288, 287, 288
      - 1057, 1058, 1057, 1058
-     - 1341, 1342, 1341, 1343
-     - inverting, true, inverting, inverting
+     - 1344, 1346, 1344, 1346
+     - true, true, true, true
    * - 8, 9, 10, 11
-     - 193, 193, 193, 193
+     - 202, 202, 202, 202
      - 1057, 1058, 1057, 1058
-     - 1250, 1251, 1250, 1251
-     - true, inverting, true, inverting
+     - 1259, 1260, 1259, 1260
+     - inverting, true, inverting, true
    * - 12, 13, 14, 15
-     - 294, 294, 294, 295
+     - 289, 290, 289, 290
      - 1057, 1058, 1057, 1058
-     - 1351, 1352, 1351, 1353
-     - inverting, true, inverting, inverting
+     - 1346, 1348, 1346, 1348
+     - true, true, true, true
 
-The longest chain has 1,353 flops, 13.53 us of shift at 100 MHz.
+The longest chain has 1,348 flops, 13.48 us of shift at 100 MHz.
 
 Power
 -----
@@ -346,7 +347,7 @@ The 3% static drop per rail is the block's own, counted from its M7 supply pins.
 between the levels, since their drops add: 1.5% for the top grid down to the partitions' M5 pins
 and 1.5% inside each partition from those pins. The partition's analysis counts every bank as
 active at 3 mW, and the top's takes each partition at its power at the workload in partition
-run 33's sign-off (32.65 mW).
+run 38's sign-off (32.65 mW).
 
 .. list-table::
    :header-rows: 1
@@ -358,23 +359,23 @@ run 33's sign-off (32.65 mW).
    * - top grid, M7 pins to the partitions' pins
      - 1.5%
      - 0.89% (6.25 mV)
-     - sign-off of top run 39
+     - sign-off of top run 47
    * - partition grid, M5 pins to the cells
      - 1.5%
      - 0.34% (2.40 mV)
-     - sign-off of partition run 33
+     - sign-off of partition run 38
    * - block
      - 3%
      - 1.24%
      - sum of the two
 
 The drop in the chip's own grid up to the block's M7 pins is not part of this share. Sign-off of
-top run 39 gives 138.5 mW at the testbench workload, 130.6 mW of it in the four partitions.
+top run 47 gives 138.5 mW at the testbench workload, 130.6 mW of it in the four partitions.
 
 Each bank's clock is gated by the bank's enable, so a bank's clock pin switches only in the
 cycles in which the bank is accessed (768 of every 8,192 at the workload). This took the
 partition from 38.10 mW (partition run 29, release 1.1) to 32.65 mW at the workload in the
-sign-off of partition run 33, and the four partitions' part of the block's power from 152.4 mW
+sign-off of partition run 38, and the four partitions' part of the block's power from 152.4 mW
 (top run 36) to 130.6 mW. The IR analysis still counts every bank as active at 3 mW.
 
 Chip tracks on M7
@@ -394,7 +395,7 @@ block has them at x = 255.656 - 0.192 * k um from its west edge.
   carry nothing of the block's.
 * ``make check-m7-reservation`` (``scripts/check_m7_reservation.py``) reads the built abstract and
   GDS and fails if any M7 shape or obstruction reaches within 48 nm of a kept track's centre.
-  On top run 39 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,894 in the
+  On top run 47 it found 1,332 kept tracks, 1,696 M7 shapes in the abstract and 14,970 in the
   GDS, and none on a kept track. On top run 15 it failed, as it should, on a copy of the abstract
   with one M7 obstruction over the kept track at x = 100.048 um and on a copy of the GDS with one
   M7 wire on that track.
@@ -411,7 +412,7 @@ The pins lie on three edges:
   partition rows.
 
 The position of every pin is in the Gayageum-BRC pin orders, which ``make pin-orders`` generates
-from the final top database. The committed tables come from top run 15, and top run 39's
+from the final top database. The committed tables come from top run 15, and top run 47's
 ``make views`` wrote the same tables. Sign-off of the top compares them with the tables that
 ``make views`` last wrote to ``build/views``.
 
@@ -426,7 +427,7 @@ Views
 ``make views`` builds the hand-off views in ``build/views`` (make variable ``VIEWS``) from the
 final databases of both levels after their ECO rounds: ``BAND_FINAL`` (``build/brc_band/eco``)
 and ``TOP_FINAL`` (``build/brc_top/eco``). It fails if the M7 check fails. In the ``make signoff``
-of top run 39 it took 2 min 8 s, one OpenROAD session at a time with four threads.
+of top run 47 it took 1 min 55 s, one OpenROAD session at a time with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -499,11 +500,11 @@ Notes on the models:
   divider's clock gate, and the AXI arcs count from ``clk`` with the full insertion delay. The
   exception that this needs at the chip is under Port timing.
 * The top's models hold path delays without the constraints' 5% derate, so the chip applies its
-  own. On ``sum_data[0]`` at SS, top run 39's model gives 466.7 ps into 5.76 fF, where the
-  views' own timing with the derate gives 490.4 ps (1.051 times the arc). This one pin is
+  own. On ``sum_data[0]`` at SS, top run 47's model gives 466.9 ps into 5.76 fF, where the
+  views' own timing with the derate gives 490.6 ps (1.051 times the arc). This one pin is
   checked (``make views-readback``).
 * The partition's models were written with the port delays' reference pins in place. On
-  ``out_data[0]`` into 5.76 fF at SS, partition run 33's model gives 357.3 ps, and models written
+  ``out_data[0]`` into 5.76 fF at SS, partition run 38's model gives 357.3 ps, and models written
   again from its views with and without the reference pins give 357.3 ps both. Written after the
   session had been timed, the model gave arcs 14.5 ps longer (partition run 19), so
   ``flow/views.tcl`` writes it first.
@@ -512,9 +513,9 @@ Notes on the models:
 
 ``make views-readback`` reads the views back in OpenSTA (the kit's SS libraries,
 ``fakeram7_256x32``, ``brc_band_slow.lib``, ``brc_top.v``, each mode's SDC and
-``brc_top_slow.spef``). On top run 39's views it gave setup +12.2 ps and hold +27.5 ps at SS in
-``func``, as sign-off of top run 39 did, and setup +368.5 ps and hold +27.8 ps in ``shift``
-(sign-off: +368.4 ps and +28.1 ps, from a reference register elsewhere).
+``brc_top_slow.spef``). On top run 47's views it gave setup +14.9 ps and hold +17.9 ps at SS in
+``func``, as sign-off of top run 47 did, and setup +343.8 ps and hold +20.6 ps in ``shift``
+(sign-off: +351.8 ps and +13.9 ps, from a reference register elsewhere).
 
 Abstract and flat figures
 -------------------------
@@ -522,13 +523,13 @@ Abstract and flat figures
 Figures of the top rest on the partitions' abstract and timing models wherever the top was timed
 or analysed alone, and are estimates for the partitions' part.
 
-* On the partition's models: the top's sign-off timing (setup +12.2 ps, hold +9.3 ps), the top's
+* On the partition's models: the top's sign-off timing (setup +14.9 ps, hold +13.2 ps), the top's
   own IR drop (0.89%, with each partition's current fed in at its centre line) and the top's
   Liberty models, whose arcs into and out of a partition come from the partition's model.
 * On the flat database: the flat timing across both levels (``make flat-timing`` on both final
   netlists with their extracted SPEF, every crossing within its budget shares, worst setup slack
-  100.7 ps at SS and worst hold slack 18.3 ps at FF, least share slack 7.6 ps on the top's hold
-  share of the north row's band inputs at FF), the scan shift through every chain, and the GDS
+  89.6 ps at SS and worst hold slack 26.5 ps at FF, least share slack 8.5 ps on the top's setup
+  share of ``rst_n`` of ``u_band0`` at SS), the scan shift through every chain, and the GDS
   with its M7 check.
 * On the top's own cells alone: the clock arrivals at the spine's registers and the M7 abstract.
 * On the partition's own database: the partition's sign-off figures and its IR drop (0.34%). Its

@@ -228,6 +228,9 @@ top's hold share at FF is 12.5 ps at least.
      - 8
      - 4
 
+``make views-readback`` on its views gave setup +14.9 ps and hold +17.9 ps at SS in ``func``, as
+sign-off did. The integration notes and port budgets now give this build's figures.
+
 Release 1.3 is commit 5ea0415, built here. The clock-pin slew at TT rose from 31.3 to 41.5 ps
 (at a CORDIC register) against the limit of 54 ps.
 
