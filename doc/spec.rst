@@ -736,11 +736,11 @@ datapath's configuration known from power-up, at the cost of a change in mid-blo
 
 A block in which the defaults arrive can mix the two sets, in the partitions' configuration and
 in its update. The lower result of overlap ``k`` takes its target and is qualified with the
-values in force when it leaves the CORDIC (block cycle 541 + ``k``). The upper result is
-qualified, and the gains are applied, with the values in force in block cycles 797 to 800. An
-overlap can therefore be judged against the old limits on one side and the defaults on the
-other. From the next block on, every block again uses one set of values (the defaults until a
-commit loads).
+values in force when it leaves the CORDIC (block cycle 541 + ``k``). The upper result of overlap
+``k`` is qualified with the values in force in block cycle 797 + ``k``, and its update uses the
+gains in force in block cycle 798 + ``k``. An overlap can therefore be judged against the old
+limits on one side and the defaults on the other. From the next block on, every block again
+uses one set of values (the defaults until a commit loads).
 
 Clocks
 ------
